@@ -32,7 +32,7 @@ port                      direction  width  meaning
 ``scan_out``              out        21     scan chain outputs
 ========================  =========  =====  ==========================================================
 
-All ports but the clocks and resets are sampled and driven on the rising edge of their own clock: the ``s_axis_``, ``m_axis_`` and scan ports on ``clk``, the ring ports on ``ring_clk``. In shift mode both clocks run at 10 ns from the tester.
+All ports but the clocks and resets are sampled and driven on the rising edge of their own clock: the ``s_axis_``, ``m_axis_`` and ``scan_en`` ports and scan chains 0 to 19 on ``clk``, the ring ports and scan chain 20 on ``ring_clk``. ``scan_en`` must be held at 0 in functional operation. In shift mode both clocks run at 10 ns from the tester.
 
 The scan chains are numbered as follows. Chains 0 to 15 are the tiles' (four each, tile 0 first), 16 and 17 the collector's, 18 and 19 the top's own ``clk`` flops, and 20 the ``ring_clk`` flops.
 
@@ -116,7 +116,7 @@ address                       access  register
 0x1000 + 0x100 t + 0x08       W       ``TABLE[t]``, writes the staging word to a table row
 0x1000 + 0x100 t + 0x40 + s   R/W     ``SEGMENT[t][s]``, segment s of tile t
 0x1000 + 0x100 t + 0x80..FF   R       reserved, reads 0, writes ignored
-0x2000                        R/W     ``RECORD``, next record number
+0x2000                        R/W     ``RECORD``, current record number
 ============================  ======  =====================================================
 
 ===========  ======  =====  ==================================================================
@@ -134,10 +134,10 @@ TABLE[t]     6       -      half: 0 for positions 0 to 255, 1 for 256 to 511
 SEGMENT      0       0      chain: the segment continues the literal of segment s-1 (ignored for s = 0)
 SEGMENT      1       0      end: a literal ends in this segment
 SEGMENT      4:2     0      end offset: position of the last byte within the segment
-RECORD       31:0    0      a write sets the number of the next record; a read returns it
+RECORD       31:0    0      number of the current record; a write replaces it, a read returns it
 ===========  ======  =====  ==================================================================
 
-A write to ``TABLE[t]`` writes the 256 staging bits of tile t to row c of the given half, so bit 32w+i of the row comes from bit i of ``STAGE[t][w]``. The class map and tables have no reset value. After reset the class map and the tables must be cleared or written before text is sent.
+A write to ``TABLE[t]`` writes the 256 staging bits of tile t to row c of the given half, so bit 32w+i of the row comes from bit i of ``STAGE[t][w]``. A ``RECORD`` write replaces the current record number at once, so a record that is open when it is written (stopped in mid-record) continues under the new number. The class map and tables have no reset value. After reset the class map and the tables must be cleared or written before text is sent.
 
 Writes to ``CLASS``, ``STAGE``, ``TABLE``, ``SEGMENT`` and ``RECORD`` are table writes. A table write is carried out only while the engine is stopped:
 

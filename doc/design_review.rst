@@ -1,0 +1,125 @@
+Kimberlite-PME design review
+============================
+
+The plan was reviewed before design work by reviewers who had no part in it and who had only the statement of work and the plan. Each row below is a fault that they showed with a worked case. The fix is in Kimberlite-PME specification, and the last column names the testbench run (by its plusargs) or the layout stage that covers it. A second review of the revised plan found the cases S1 to S5.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``adv`` low the class SRAM still read the next address, so beat B was lost and beat C was matched twice. The table SRAMs and the event buffer's read side failed the same way.
+     - serious
+     - ``ce_in`` of each class and table SRAM follows ``adv``, the wrappers hold ``rd_out`` while ``ce_in`` is low, and the event buffer is read only when the output advances.
+     - ``+test=stalls``
+   * - R2
+     - Bank b took only tile b's literals, one write a cycle, and a beat held ``adv`` low until its hits were written. Records of 16 beats with two tile 0 hits in one beat took 17 cycles (8.36 GB/s) while sending only 0.375 words a beat.
+     - serious
+     - Only beats with a hit or ``tlast`` enter a hit queue, and formation writes four events a cycle into the banks by event number mod 4.
+     - ``+test=workload`` (``bench_text_gbps``), ``+test=burst``
+   * - R3
+     - A single 256-bit hit-vector register served records whose events were still queued. A one-beat record with 256 hits followed by one-beat records either merged vectors or needed up to 192 registers, and ``adv`` ignored the four words a record adds.
+     - serious
+     - The four hit-vector words go into the event buffer behind the record's events, with a flag bit for each entry.
+     - ``+test=long`` (256-hit beat, sink stalled 300 cycles, then one-beat records)
+   * - R4
+     - A null lane forced its table bits to zero and cleared all flags. "ERR" in lanes 4 and 5 of a beat with ``tkeep`` 0x3F followed by "OR" missed "ERROR", and later offsets counted the null bytes.
+     - serious
+     - Null lanes pass the state through, a cycle without a beat holds it, hits count only on valid lanes and offsets count valid bytes. A ``tlast`` beat with ``tkeep`` 0 ends its record.
+     - ``+test=nulls``
+   * - R5
+     - A ``rst_n`` pulse of 5 core cycles, shorter than a ring period, cleared the read pointer while the write pointer stayed at 3, and three old writes were replayed. A long reset let a Gray pointer jump several bits, and frames taken before the station saw the reset were lost.
+     - serious
+     - A reset handshake clears the queue only while both sides hold it in reset. The station sees a core reset from its first edge through an asynchronously reset first stage and refuses frames. Each reset pin has a minimum width.
+     - ``+test=core_reset`` (pulses of 1, 5 and 20 cycles), ``+test=ring_reset``
+   * - R6
+     - With only valid and data on the ring, a frame for another engine that reached a station in ring reset was neither passed on nor refused.
+     - serious
+     - The ring reset is common to the whole chain as a rule of the system, and ``ring_out_valid`` is low during it.
+     - ``+test=ring_reset``
+   * - R7
+     - A stop and a table write in the next ring frame reached the core about six cycles apart, while draining took at least nine, and the write was dropped.
+     - serious
+     - A table write waits at the head of the queue while the engine drains. Only a write that arrives with ``run`` set is dropped, and ``STATUS.stopped`` reports the stop.
+     - ``+test=control``
+   * - R8
+     - Text "012345678" without ``tlast``, a stop, a reload of the same segments with "ABCDEFGHI9" and a resume with "9" hit a literal that never occurred.
+     - serious
+     - Each ``CLASS``, ``TABLE`` or ``SEGMENT`` write and the clear also clear the state vector and the hit-lane registers.
+     - ``+test=control``
+   * - R9
+     - A 20-byte literal takes three segments, and 25 of them (500 bytes) do not fit in a tile.
+     - minor
+     - No change. Chained segments are the method of the statement of work and of the string search processor LSI paper, and a tile holds 512 bytes when lengths are multiples of eight. The specification states the packing rule.
+     - ``+test=long`` (64 eight-byte literals, one of 512 bytes, one of 20 bytes)
+   * - R10
+     - Eight table macros in a 300 um row left 8.5 um channels, where 512 read outputs had to turn within 12.3 um of one corner.
+     - serious
+     - Pin channels of at least 12 um with each pair placed R180 west of R0, so the read windows lie at opposite ends, and a tile about 330 um wide.
+     - tile floorplan and global route, with the congestion map
+   * - R11
+     - With the trunk entering at the west edge, the collector's registers were about 200 ps later than tile 0's, and ``adv`` had to reach about 720 clock gates up to 650 um away in one cycle (0 to -135 ps of slack).
+     - serious
+     - A trunk that branches at mid-die gives all partition clock pins one latency, and ``adv`` is registered at mid-spine and again beside each partition, using the second cycle of look-ahead.
+     - top placement on the partitions' views, flat timing after routing
+   * - R12
+     - About 1,100 spine wires on M2, M4 and M6 needed at least 34 um, which made the die 2.1 to 2.3:1 with 300 x 135 um tiles.
+     - serious
+     - A spine of at least 40 um and tiles of about 330 x 125 um, derived in the specification.
+     - floorplan, and the floorplan rules check (aspect ratio, channels)
+   * - R13
+     - The SRAM inputs need 50 ps of hold at every corner, 3 to 5 buffers an input, or up to about 21,000 a tile if repaired pin by pin.
+     - minor
+     - The staging register is never loaded at a table write, which an RTL assertion holds, and its hold check to ``wd_in`` moves by one cycle. The remaining repair sits on the address and enable trunks, about 500 buffers a tile.
+     - the assertion in all testbench runs, and the hold buffer count after clock tree synthesis
+   * - R14
+     - The 32-bit record number and the 24-bit end offset had no stated behaviour at their limits.
+     - minor
+     - The record number starts from a value loaded over the ring and wraps, and the end offset saturates at 2^24-1.
+     - ``+test=counters`` (wrap), an RTL assertion (saturation)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A ``STAGE`` write refused because the queue was full was followed by a ``TABLE`` write that found room. The table row took the old staging word, and the resent ``STAGE`` write landed after it.
+     - serious
+     - After a refusal the station refuses all requests for this engine until one arrives with ``restart``. The ring master resends from the first refused frame with ``restart`` set, and posted writes take effect in the order sent.
+     - ``+test=control``
+   * - S2
+     - With the ``clk`` pin at the west edge, about 310 ps of trunk to the collector and 100 ps of its tree used up the 423 ps event output budget (900 - 450 - 27) before the register's clock to output.
+     - serious
+     - ``clk`` enters at mid-die on the north edge between the north tiles. The stage 1 input register and the collector's output register are clocked from early taps, and clock latency is counted in the port budgets.
+     - top floorplan (pin sides in the floorplan rules check), clock tree synthesis, flat timing of ``m_axis_`` from the ``clk`` pin
+   * - S3
+     - With a hit queue of four entries, eight adjacent beats of 16 hits followed by 152 quiet beats stalled the text, which fell to 8.42 GB/s.
+     - serious
+     - The hit queue holds 12 entries.
+     - ``+test=burst``
+   * - S4
+     - A read taken by the station just before a core reset was lost with the queue and never answered, and the station then refused all later reads.
+     - serious
+     - Each taken read gets exactly one response. A read lost to a core reset is answered with a response that has ``refused`` set and data 0.
+     - ``+test=core_reset``
+   * - S5
+     - After a stop mid-record and a reload, the record's hit vector still held bits of literals that hit under the old tables.
+     - serious
+     - Each ``CLASS``, ``TABLE`` or ``SEGMENT`` write and the clear also clear the collector's hit vector of the current record. The record number and byte count are kept.
+     - ``+test=control``

@@ -1,0 +1,443 @@
+Kimberlite-PME specification
+============================
+
+Kimberlite-PME is one multi-literal pattern match engine of the log-search accelerator. It takes text as 64-bit AXI4-Stream beats at the west edge, compares each byte against up to 256 literals, and sends a 64-bit event for each literal that ends in a beat, followed at each record end by the record's 256-bit hit vector. Events leave on an AXI4-Stream port at the east edge. Tables and segment registers are loaded over a daisy-chained configuration ring. The engine is built in ASAP7 from RTL to GDS with two hardened partitions, the match tile (four instances) and the match collector.
+
+The ports, the ring frame, the register map and the behaviour of each reset as seen from outside are fixed in Kimberlite-PME interface. This specification gives the design behind them.
+
+Operation
+---------
+
+One beat of eight bytes is accepted in each cycle in which the source offers one and the event side keeps up. The event side keeps up while events and hit-vector words average fewer than one per beat, and a burst of hits is absorbed by the hit queue and the event buffer.
+
+========================  ==================================================================
+figure                    value
+========================  ==================================================================
+core clock                1.11 GHz (900 ps) at SS, 0.63 V, 100 C
+text rate                 8 bytes a cycle, 8.89 GB/s
+sustained text rate       at least 8.8 GB/s with the sink always ready
+literals                  256 in all, up to 64 a tile in 512 pattern positions
+first event of a beat     about 13 cycles after acceptance, at most 19
+event buffer              512 words
+========================  ==================================================================
+
+The sustained rate and the latency are measured by the testbench as described under Verification.
+
+Matching
+--------
+
+The method follows the string search processor LSI paper (sections 4.1 and 5.1) and Gim, FPGA Based CAM Architecture String Matching for Network Intrusion Detection (chapter 3). Character comparison is a memory lookup, and sequence tracking is a chain of flag bits, one for each pattern position.
+
+Each text byte is first mapped to a 6-bit class for each tile by the class map. Position p of a tile accepts a byte when bit p of the tile's table row for the byte's class is set. A position can therefore accept any set of bytes whose classes it marks. A tile has 64 classes.
+
+The 512 positions of a tile form 64 segments of eight. A segment whose chain bit is clear starts a literal at its first position, and a segment whose chain bit is set continues the literal of the segment before it. A segment with its end bit set ends a literal at its end offset (0 to 7). A literal of n bytes therefore takes ceil(n/8) segments, and it is numbered by its tile and end segment (literal = 64 x tile + segment). The 512 positions hold 512 pattern bytes only when the lengths are multiples of eight. One literal can be 512 bytes long.
+
+The state vector D holds one flag per position. For a beat, D_0 is the state before the beat and D_8 the state after it. For lane k (0 to 7), with M_k[p] the table bit of position p for lane k's class::
+
+    S[p] = (p mod 8 == 0) & !chain[p/8]
+    L[p] = (p mod 8 != 0) | chain[p/8]
+    D_{k+1}[p] = M_k[p] & (S[p] | L[p] & D_k[p-1])     lane k valid
+    D_{k+1}[p] = D_k[p]                                 lane k null (keep bit clear)
+
+The chain bit of segment 0 reads as 0. A literal can start at any byte that matches its first position, which makes matching unanchored. Within a beat the recursion runs eight lanes deep, and a segment's state logic reads the state of the segment before it.
+
+A literal hits in a beat when D_{k+1} is set at its end position for some valid lane k. Only the lowest such lane is reported, and it gives the literal's one event for the beat. The literal's bit in the record's hit vector is set as well. A null lane passes the state through and a cycle without a beat holds it, which skips null bytes anywhere in a record. The state is cleared after a beat with ``tlast``, on ``cfg_flush`` (see Control) and in reset. No match spans two records.
+
+The end offset of a hit is the number of valid bytes of the record before the hit's byte. It is the byte count of the record before the beat plus the number of valid lanes below the hit's lane. It saturates at 2^24-1.
+
+Pipeline
+--------
+
+============  ==========  ===================================================================
+stage         level       register
+============  ==========  ===================================================================
+1             top         input register (``s_axis_tdata``, ``tkeep``, ``tlast``, beat valid)
+2             top         class SRAM read, one 256x32 per lane, address = byte, and beat metadata
+3             tile        class input register (8 lanes x 6 bits) and metadata
+4             tile        table SRAM read, two 64x256 per lane, address = class
+5             tile        mask registers (4,096 table outputs)
+6             tile        state vector (512 bits) and hit-lane registers
+7             tile        hit output register (``hit_found``, ``hit_lane``)
+8             top         spine register, 1,024 hit bits and beat metadata
+9             collector   hit queue
+10            collector   hit ranking, the four lowest hits of the queue's head
+11            collector   event formation and event buffer write
+12            collector   event buffer read
+13            collector   output register (``m_axis_``)
+============  ==========  ===================================================================
+
+Stages 1 to 8 move in lock step on ``adv``. The registers of these stages sit behind clock gates enabled by ``adv``, and the ``ce_in`` of each class and table SRAM is driven by ``adv`` (or by a table write). An SRAM therefore reads only when the pipeline advances and holds ``rd_out`` otherwise. The mask registers end the long wires from the sixteen table macros at flip-flops, and the recursion in stage 6 reads only local registers, which lets it close in one cycle. Work may move between stages 5, 6 and 7 if placement favours it, as long as a tile keeps five registers from ``cls_code`` to ``hit_found``.
+
+The collector computes ``adv`` two cycles ahead as ``adv_early``. The top registers it once at the middle of the spine and once more beside each partition and the front end, where it drives the clock gates. No leg is then longer than about 350 um. ``s_axis_tready`` is the front end's copy of ``adv`` while ``run`` is set and the core is out of reset.
+
+The collector may add stages inside formation if timing needs them, provided the first event still leaves within 19 cycles.
+
+Memories
+--------
+
+=============  ======================  ===============  =================  =========================================================
+memory         ASAP7 macro             count            wrapper            use
+=============  ======================  ===============  =================  =========================================================
+class map      ``fakeram7_256x32``     8 (top)          ``pme_class_ram``  byte to class, one copy a lane with identical contents
+table          ``fakeram7_64x256``     16 a tile, 64    ``pme_table_ram``  64 classes x 256 positions, low and high half of a lane
+event buffer   ``fakeregfile_128x64``  4 (collector)    ``pme_event_ram``  two-port, 128 words a bank
+=============  ======================  ===============  =================  =========================================================
+
+The engine holds 76 macros. Each stands behind its wrapper, and the project's behavioural models of the three macros keep the kit's module and pin names.
+
+===============================  =================================================================================
+macro                            behaviour of the model
+===============================  =================================================================================
+``fakeram7_*``                   on a rising ``clk`` with ``ce_in`` 1 and ``we_in`` 1 the word at ``addr_in`` is written and ``rd_out`` holds, with ``ce_in`` 1 and ``we_in`` 0 ``rd_out`` takes the word, with ``ce_in`` 0 ``rd_out`` holds
+``fakeregfile_128x64``           on a rising ``wclk`` with ``wen_in`` 1 the bits with ``wmask_in`` 1 are written, on a rising ``rclk`` with ``ren_in`` 1 ``rdata_out`` takes the word at ``raddr_in`` (the old word when that address is written on the same edge), otherwise it holds
+===============================  =================================================================================
+
+Contents after power-up are unknown, and the simulator shows them as X.
+
+The 64x256 macros have no write mask. Each tile therefore builds a 256-bit word in its staging register (``STAGE[t][0]`` to ``STAGE[t][7]``) and a write to ``TABLE[t]`` copies it into one row of the eight macros of one half at once. The staging register is never loaded at a clock edge at which a table macro samples ``we_in`` high. An assertion in the tile's RTL holds this rule in simulation, and the constraints move the hold check from the staging register to ``wd_in`` by one cycle with that reason. Repaired pin by pin, the 4,224 macro inputs of a tile would take up to about 21,000 hold buffers, and the exception takes the 4,096 write-data pins out of that count. The address, ``ce_in`` and ``we_in`` pins still get hold repair, on their trunks in the logic band and not in the pin channels, about 500 buffers a tile.
+
+Collector
+---------
+
+The collector takes the stage 8 hit bits (``hit_found`` and ``hit_lane``, literal 64t+s from tile t segment s) and the beat metadata. It keeps the record number (32 bits), the byte count of the current record and its 256-bit hit vector. A valid beat adds its valid bytes to the byte count when it arrives. A beat that has a hit or ``tlast`` enters the hit queue, and a beat with neither costs the collector nothing more.
+
+The hit queue holds 12 beats. The collector lowers ``adv_early`` as soon as the free entries no longer cover the beats that the two-cycle look-ahead may still release, and a beat never arrives at a full queue. Eight adjacent beats with 16 hits each leave at most seven beats queued, and such a burst does not stall the text.
+
+Event formation takes the four lowest-numbered remaining hits of the queue's head in each cycle and writes them as events n to n+3, event n into bank n mod 4. Any four consecutive events fall into different banks and are written in one cycle. A beat with h hits takes ceil(h/4) cycles. At a record end the four hit-vector words are written behind the record's events in one more cycle, literals 0 to 63 first. A flag bit kept with each buffer entry tells an event from a hit-vector word, and a second marks the record's last word. Formation waits while the buffer lacks room for four words. The banks are read in turn into the output register, which holds its word until ``m_axis_tready`` takes it.
+
+The event format, the hit-vector words and the output order are given in Kimberlite-PME interface, section Event output.
+
+The hit vector is cleared once its words are formed, and on ``cfg_flush``. The record number and the byte count are kept on ``cfg_flush``. The record number is 0 after reset and is loaded by a write to ``RECORD`` (offset 0x00 of the collector's window). It wraps from 2^32-1 to 0. ``idle`` is high when the queue, formation, the buffer and the output register are all empty.
+
+Control
+-------
+
+The ring station is top-level logic on ``ring_clk``. It takes, refuses or passes frames as Kimberlite-PME interface, section Configuration ring, describes, and it locks after a refusal until a request with ``restart`` arrives. Taken requests enter a queue of 8 entries into the ``clk`` domain. The queue is an asynchronous FIFO with Gray-coded pointers, each through a two-flop synchroniser. The response to the one outstanding read returns through a request and acknowledge toggle pair, also synchronised.
+
+The control logic in the ``clk`` domain pops the queue, decodes the address and carries the request out on the ``cfg_`` bus to the front end, the tiles and the collector. A request is one cycle of ``cfg_valid`` to one partition, with ``cfg_addr`` as the offset in that partition's window. Read data comes back on ``cfg_rdata`` in the cycle after the request, which gives reads a fixed latency.
+
+==============  ========================  =======================================
+window          word addresses            owner
+==============  ========================  =======================================
+control         0x0000 to 0x0001          ``CTRL`` and ``STATUS``, top
+class map       0x0100 to 0x01FF          front end, all eight copies written at once
+tile t          0x1000 + 0x100 t          ``u_tile<t>``, offset on ``cfg_addr``
+collector       0x2000                    ``u_collector``, offset on ``cfg_addr``
+==============  ========================  =======================================
+
+Table writes are carried out only while the engine is stopped. ``STATUS.stopped`` is set when ``run`` is clear, no valid beat is in stages 1 to 8 and the collector is ``idle``. A table write that reaches the head of the queue while the engine drains waits there, and one that arrives with ``run`` set is dropped and sets ``STATUS.error``. Every ``CLASS``, ``TABLE`` or ``SEGMENT`` write, and the clear, also sends ``cfg_flush`` to the tiles and the collector. The tiles then clear their state vectors and hit-lane registers, and the collector clears the current record's hit vector. A record split by a reload continues with the new tables from an empty state.
+
+A write of 1 to ``CTRL.clear`` with ``run`` clear waits for ``stopped``. The top then zeroes the 256 class map rows and sends ``cfg_clear`` to the tiles, which zero their 128 table rows and their staging and segment registers while ``cfg_busy`` is high. The clear takes about 256 cycles, and ``STATUS.clearing`` is set until the class map and all tiles are done.
+
+Offsets 0x80 to 0xFF of each tile's window are reserved. They read as zero and ignore writes, and are kept for a later per-literal flag. The tile already receives ``txt_valid``, ``txt_keep`` and ``txt_last``, from which such a change can derive the first byte of a record, and it would map each flag from a literal's end segment to its start segment through the chain bits.
+
+Resets
+------
+
+==============  ============  =====================================================================
+reset           domain        use
+==============  ============  =====================================================================
+``rst_n``       ``clk``       asynchronous pin, synchronised in the top and sent to each partition's ``rst`` through one register
+``ring_rst_n``  ``ring_clk``  asynchronous pin, synchronised in the top, used by the ring station
+==============  ============  =====================================================================
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The only exceptions are the first stages of the reset synchronisers, which are not scanned. Control registers are reset, and datapath registers are not. Each reset pin may be asserted alone, at any time, for at least one period of its own clock (0.9 ns for ``rst_n`` and 5 ns for ``ring_rst_n`` in the functional mode). Because the first synchroniser stage is reset asynchronously by the pin, a pulse of that width is always seen.
+
+A reset of one domain alone never leaves the crossing half cleared. A core reset runs as follows:
+
+1. ``rst_n`` falls. The station sees it from its first ``ring_clk`` edge through a synchroniser whose first stage is reset asynchronously by ``rst_n``. From then on it refuses all requests for this engine and still passes other frames.
+2. The station stops writing the queue. A read that was taken and not answered gets a refused response.
+3. The queue pointers and the response path are cleared only while both sides hold them in reset.
+4. After ``rst_n`` rises, the core leaves reset when the station has acknowledged through a synchroniser, a few ring cycles later. The station then takes requests again.
+
+A ring reset alone resets the station, and ``ring_out_valid`` is 0 while it lasts. The core sees it through a synchroniser, stops popping the queue and clears its side. Frames queued but not yet carried out are lost, and the text pipeline keeps running. After ``ring_rst_n`` rises, the station refuses requests until the core side has acknowledged. The ring reset is common to the whole chain, as a rule of the system, and no station is in reset while its neighbours send.
+
+While a port's logic is in reset the port accepts no transfer: ``s_axis_tready`` and ``m_axis_tvalid`` are 0 during a core reset, and the station refuses requests.
+
+Levels and partition ports
+--------------------------
+
+==========  =================  ================================  ============================
+level       module             instances                         kind
+==========  =================  ================================  ============================
+top         ``pme_engine``     1                                 front end, spine, control and ring station
+tile        ``pme_tile``       ``u_tile0`` to ``u_tile3``        hardened partition, one master
+collector   ``pme_collector``  ``u_collector``                   hardened partition
+==========  =================  ================================  ============================
+
+The top's ports are those of Kimberlite-PME interface. The partitions see ``clk`` alone, and each partition port is launched or captured by a register on ``clk``.
+
+``pme_tile`` has the parameter ``POSITIONS`` (512, accepted from 256 to 512 in steps of 16).
+
+================  =========  =====  ==========================================================
+port              direction  width  meaning
+================  =========  =====  ==========================================================
+``clk``           in         1      core clock
+``rst``           in         1      synchronous reset, active high
+``adv``           in         1      pipeline advance
+``cls_code``      in         48     stage 2 class of lane k in bits 6k+5 to 6k
+``txt_valid``     in         1      stage 2 beat valid
+``txt_keep``      in         8      stage 2 valid byte lanes
+``txt_last``      in         1      stage 2 record end
+``cfg_valid``     in         1      one-cycle request for this tile
+``cfg_write``     in         1      1 for a write, 0 for a read
+``cfg_addr``      in         8      offset in the tile's window
+``cfg_wdata``     in         32     write data
+``cfg_flush``     in         1      one-cycle pulse, clears the state vector and hit-lane registers
+``cfg_clear``     in         1      one-cycle pulse, starts the clear of tables, staging and segment registers
+``cfg_rdata``     out        32     registered read data, valid the cycle after a read
+``cfg_busy``      out        1      high while the clear runs
+``hit_found``     out        64     stage 7, segment s in bit s, zero for a bubble
+``hit_lane``      out        192    stage 7, lane of segment s in bits 3s+2 to 3s
+``scan_en``       in         1      scan shift enable
+``scan_in``       in         4      scan chain inputs
+``scan_out``      out        4      scan chain outputs
+================  =========  =====  ==========================================================
+
+``pme_collector``:
+
+=================  =========  =====  ==========================================================
+port               direction  width  meaning
+=================  =========  =====  ==========================================================
+``clk``            in         1      core clock
+``rst``            in         1      synchronous reset, active high
+``adv``            in         1      pipeline advance, as seen by the partitions
+``adv_early``      out        1      registered, ``adv`` two cycles ahead
+``hit_valid``      in         1      stage 8 beat valid
+``hit_keep``       in         8      stage 8 valid byte lanes
+``hit_last``       in         1      stage 8 record end
+``hit_found``      in         256    stage 8, literal 64t+s in bit 64t+s
+``hit_lane``       in         768    stage 8, lane of literal l in bits 3l+2 to 3l
+``cfg_valid``      in         1      one-cycle request for the collector
+``cfg_write``      in         1      1 for a write, 0 for a read
+``cfg_addr``       in         8      offset in the window at 0x2000 (``RECORD`` at 0x00)
+``cfg_wdata``      in         32     write data
+``cfg_flush``      in         1      one-cycle pulse, clears the current record's hit vector
+``cfg_rdata``      out        32     registered read data, valid the cycle after a read
+``idle``           out        1      queue, formation, buffer and output register empty
+``m_axis_tdata``   out        64     event or hit-vector word
+``m_axis_tuser``   out        1      0 for an event, 1 for a hit-vector word
+``m_axis_tlast``   out        1      last hit-vector word of a record
+``m_axis_tvalid``  out        1      word valid
+``m_axis_tready``  in         1      word taken
+``scan_en``        in         1      scan shift enable
+``scan_in``        in         2      scan chain inputs
+``scan_out``       out        2      scan chain outputs
+=================  =========  =====  ==========================================================
+
+Scan ports are declared in the RTL with ``scan_out`` tied low, and the chains are stitched in the layout.
+
+Clocks and modes
+----------------
+
+===============  ==================  ===============  ======================================================
+clock            functional          shift            domain
+===============  ==================  ===============  ======================================================
+``clk``          900 ps              10 ns            text pipeline, tables, collector, control
+``ring_clk``     5 ns                10 ns            ring station and the write side of the queue
+===============  ==================  ===============  ======================================================
+
+The two clocks are asynchronous. There is no generated or divided clock, and no capture mode of its own. In the shift mode ``scan_en`` is 1 and both clocks run at 100 MHz from the tester. Setup uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip variation on cells and nets and 10% on the SRAM macros, whose views are typical only. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF.
+
+Only the queue pointers, the response toggles and the reset handshake cross between the clocks, each through a two-flop synchroniser. These paths are bounded by a maximum delay of 0.9 ns with clock latency ignored and have no hold check.
+
+Floorplan and clocking
+----------------------
+
+The die is a rectangle of about 2.5:1, long west to east. Text pins (``s_axis_``) are on the west edge, event pins (``m_axis_``) on the east edge, ``ring_in_`` on the north edge and ``ring_out_`` on the south edge.
+
+* The front end is a column at the west edge. Its eight class SRAMs stand in two columns of four with their pin edges facing a common channel, which holds the stage 1 register and the address drivers. The ring station, the control logic and the reset synchronisers fill the column north and south of the SRAMs, with ``ring_clk`` and the ring pins at its ends.
+* The four tiles stand two north and two south of a west-to-east spine. The south tiles are mirrored (MX) to turn their pin edges toward the spine.
+* The spine is top-level logic of at least 40 um, not a plain channel. It carries the class codes east to the tiles and the hit bits east to the collector, with the stage 8 register, the ``adv`` copies and the ``cfg_`` bus.
+* The collector is a partition at the east end of the spine, with its hit pins on its west edge in literal order and ``m_axis_`` on its east edge, which is the die's east edge.
+* Plain channels between partitions are at most 12 um.
+
+Inside a tile the sixteen table macros stand in two rows of eight, in pairs whose pin edges face a common channel of at least 12 um. Each pair is placed R180 west of R0, which puts the two read windows at opposite ends of the channel. The low half of the positions is in the west half of the tile and the high half in the east. The logic band runs along the spine edge and holds positions 0 to 511 from west to east, with the mask registers beside the state logic they feed. The upper row's outputs run over the lower row on M5. Macros are placed only R0, MX, MY or R180.
+
+The ``clk`` pin is on the north edge at mid-die, in the channel between the two north tiles. A trunk runs down that channel to the spine and branches east and west along it, and all partition clock pins see one latency. The top's own registers are balanced to the partitions' insertion delay from their timing views, and the SRAM clock pins are hung on the register tree after the tree is built.
+
+The port registers at both edges are clocked from early taps of the trunk, ahead of the balancing delay. In the top these are the stage 1 input register and the front end's ``adv`` copy that drives ``s_axis_tready``. In the collector they are the output register and the register that captures ``m_axis_tready``, clocked from the first buffer after the collector's clock pin. These registers load only from registers and drive only ports, and the setup time that the earlier clock costs on their inputs falls on short paths. The sign-off timing expects the registers on port paths near the mean clock arrival. These registers are therefore listed in the sign-off configuration as clocked apart for pin timing, with the event output budget below as the reason.
+
+Power
+-----
+
+Partitions route on M1 to M6 and bring their supplies out on M6 straps, with M5 and M6 straps over the macro rows joined to the macros' M4 supply pins. The top routes signals on M1 to M7. It joins the partitions' M6 pins from M7 straps, and M8 and M9 carry a mesh at the chip's pitch that is fed at the bump sites, not over all of its straps. The static drop limit of 3% per rail is split into 0.75% inside a partition and 2.25% in the top, because the two drops add.
+
+======================  =====================  =====  ==========
+macro                   power each (estimate)  count  total
+======================  =====================  =====  ==========
+``fakeram7_64x256``     3 mW                   64     192 mW
+``fakeram7_256x32``     1.5 mW                 8      12 mW
+``fakeregfile_128x64``  1.5 mW                 4      6 mW
+======================  =====================  =====  ==========
+
+A tile's sixteen macros draw 48 mW in about 0.041 mm2, or about 1.2 W/mm2 before its logic. The straps over the macro rows are the densest part of the tile's grid. The logic's power comes from the activity of the workload run.
+
+Test
+----
+
+The design has full scan. The ASAP7 scan flop (SDFH) is swapped in after the floorplan, and the chains are stitched by location after a first global placement. The scan flop has only an inverted output, and the data inverts at each flop of a chain. Clock gates are the kit's ICG cells with their test enable on ``scan_en``. No chain ends on a synchroniser's first stage.
+
+==========  ===================  ============  =======================================
+chains      level                clock         flops a chain (estimate)
+==========  ===================  ============  =======================================
+0 to 15     tiles, four each     ``clk``       1,600
+16, 17      collector            ``clk``       7,000
+18, 19      top                  ``clk``       800
+20          top                  ``ring_clk``  700
+==========  ===================  ============  =======================================
+
+``scan_in[20]`` and ``scan_out[20]`` belong to the ``ring_clk`` chain and are timed on ``ring_clk``, and the other scan ports on ``clk``. The collector's chains are the longest because its hit queue alone holds about 12,500 flops, and they set the shift time.
+
+Budgets
+-------
+
+Figures that rest on the fakeram models, which have a typical view only, are estimates, and so are the sizes below until synthesis and placement give them.
+
+====================================  ====================================================
+item                                  budget
+====================================  ====================================================
+core period                           900 ps, 27 ps setup and 8 ps hold uncertainty, 5% OCV
+text input, ``s_axis_tready``         360 ps outside the engine
+events, ``m_axis_tready``             450 ps outside the engine
+ring ports                            2.25 ns of 5 ns
+longest crossing bound                0.9 ns
+SRAM clock to output                  218 ps from a typical-only view (estimate)
+SRAM input setup and hold             50 ps from a typical-only view, derated 10%
+hold buffers                          about 500 a tile with the staging exception
+SLVT                                  at most 35% of cells
+IR drop                               0.75% partition plus 2.25% top, per rail
+starting utilization                  56% tile, 62% collector
+====================================  ====================================================
+
+Utilization is the synthesised standard-cell area, scan flops included, over the core area less the macros and their halos. Each partition's outline is set from it at RTL freeze.
+
+Spine width
+~~~~~~~~~~~
+
+The spine carries at most about 1,200 wires across any cut, mostly the 1,024 hit bits with the class codes of the east tiles, the ``cfg_`` bus, the beat metadata and the ``adv`` copies. In the top the horizontal signal layers are M2, M4 and M6, since M7 is vertical and M8 and M9 carry power.
+
+=====  ================  =============  =================================================  =============
+layer  pitch             tracks per um  taken                                              usable per um
+=====  ================  =============  =================================================  =============
+M2     7 per 270 nm row  25.9           one track a row for the rail, half for pin access  11.1
+M4     48 nm             20.8           none                                               20.8
+M6     64 nm             15.6           about 18% for supply straps                        12.8
+=====  ================  =============  =================================================  =============
+
+Of the 44.7 usable tracks per um, the global router's 25% layer adjustment leaves 33.5 wires per um. The 1,200 wires then need 36 um, and a spine of 40 um holds about 1,340, which leaves 10% for repeaters and detours.
+
+Tile shape and die
+~~~~~~~~~~~~~~~~~~
+
+A row of eight table macros is 8 x 33.25 = 266 um, four pin channels of 12 um add 48 um, and the halos between pairs and at the tile edges bring the tile to about 330 um. Two macro rows are 2 x 46.8 = 93.6 um tall, and a logic band of about 31 um along the spine edge makes the tile about 125 um tall. This outline of about 41,000 um2 holds 24,900 um2 of macros and, at 56%, about 8,500 um2 of standard cells, which is 65,000 cells at an average of 0.13 um2.
+
+The die is 2 x 125 + 40 = 290 um tall. West to east it holds the front-end column (about 25 um, two 8.36 um SRAM columns and their channel), two tiles of 330 um, the 12 um channel between them and the collector. At the first estimate of 33,000 cells the collector takes about 8,300 um2 with its macros, or about 29 um across the die's height. The die is then about 726 x 290 um, 2.5:1.
+
+The 12-entry hit queue adds about 8,300 flops to the collector's first estimate, or about 3,300 um2 of cells with their input multiplexers, which brings it near 45,000 cells. At 62% the collector then grows to about 47 um and the die to about 744 x 290 um (2.57:1).
+
+SRAM pin channels
+~~~~~~~~~~~~~~~~~
+
+All pins of a 64x256 macro are on one edge, on M4, and the macro blocks M1 to M4 over its area. Its 256 read outputs fill every M4 track of a 12.3 um window at one corner. Each output must turn onto a vertical layer inside the channel before it can leave. The write data enters in the middle of the edge and the address and control at the far end.
+
+===================================  ================  =====================  ====================
+channel                              8.5 um, same end  8.5 um, opposite ends  12 um, opposite ends
+===================================  ================  =====================  ====================
+M3 tracks (36 nm)                    236               236                    333
+M5 tracks (48 nm)                    177               177                    250
+usable (10% straps, 15% adjustment)  316               316                    446
+outputs turning at the worst cut     512               256                    256
+use at that cut                      162%              81%                    57%
+===================================  ================  =====================  ====================
+
+Placing each pair R180 west of R0 puts the two read windows at opposite ends of the channel, and only one macro's outputs turn at any cut. The outputs then leave the channel on M5 and M6, which are free over the macros. A 12 um channel keeps the worst cut under 60%, which leaves room for the address and control and for the write data (256 wires common to the pair), which reaches the middle of the channel over the macros and drops in where no outputs turn.
+
+Clock latency and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The event output budget is 900 - 450 - 27 = 423 ps. The engine is integrated against its ``clk`` pin, and the clock latency to the output register counts in it, together with the register's clock to output and the port buffer and wire. A buffered trunk at SS costs about 0.45 ps per um (estimate), an early tap about 20 ps more than the trunk, and a partition's tree about 100 ps.
+
+===========================  ============  ==================
+sink of the trunk            trunk length  latency at SS
+===========================  ============  ==================
+front-end column             495 um        220 ps
+collector clock pin          480 um        215 ps, balanced to 220
+tile clock pins              315 um        140 ps, balanced to 220
+===========================  ============  ==================
+
+With the pin at the west edge the trunk to the collector's clock pin is about 690 um, or 310 ps. The table below counts 85 ps for the clock to output of the register (about 50 ps) and the port buffer and wire (about 35 ps), and adds the 5% derate.
+
+=================  ======================  =======  ============  ===============
+clock pin          output register clock   latency  with 85 ps    margin of 423
+=================  ======================  =======  ============  ===============
+west edge          balanced tree           410 ps   520 ps        -97 ps
+west edge          early tap               330 ps   436 ps        -13 ps
+mid-die, north     balanced tree           320 ps   425 ps        -2 ps
+mid-die, north     early tap               240 ps   341 ps        82 ps
+=================  ======================  =======  ============  ===============
+
+Only the pin at mid-die with an early tap closes, which is why the ``clk`` pin is on the north edge and the port registers are clocked apart. ``s_axis_tready`` has 900 - 360 - 27 = 513 ps and is driven from the early tap in the front-end column, which leaves about 160 ps. For the inputs the latency of the capturing register adds to the time allowed, and their setup budgets do not bind. Hold at the ports is judged from the mean clock arrival with the minimum delays of 0, as the sign-off timing judges it.
+
+The sign-off timing counts port budgets from the mean clock arrival of the level's registers, which credits the outputs with that latency. The project's flat timing run therefore also times ``m_axis_`` and ``s_axis_tready`` from the ``clk`` pin, against 423 ps and 513 ps.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Between the top and a partition each path runs from register to register on one balanced clock. The 873 ps left after uncertainty is split between the two levels. The figures are the maximum input or output delay in each partition's constraints and the time that remains inside it. Minimum delays are 0.
+
+===========================================================  =========  ========  ============  ==============================================
+tile ports                                                   direction  outside   inside        outside share
+===========================================================  =========  ========  ============  ==============================================
+``cls_code``, ``txt_valid``, ``txt_keep``, ``txt_last``      in         600 ps    273 ps        class SRAM read (218 ps, 10% derate), spine repeaters to the far tiles
+``adv``                                                      in         150 ps    723 ps        register beside the tile, the rest for the clock gates
+``rst``                                                      in         200 ps    673 ps        register beside the tile
+``cfg_`` requests, ``cfg_flush``, ``cfg_clear``              in         450 ps    423 ps        spine register of the ``cfg_`` bus
+``cfg_rdata``, ``cfg_busy``                                  out        450 ps    423 ps        return to the control logic
+``hit_found``, ``hit_lane``                                  out        500 ps    373 ps        spine wire to the stage 8 register
+``scan_in``, ``scan_out`` (functional mode)                  in, out    450 ps    423 ps        as the top's other ports
+===========================================================  =========  ========  ============  ==============================================
+
+===========================================================  =========  ========  ============  ==============================================
+collector ports                                              direction  outside   inside        outside share
+===========================================================  =========  ========  ============  ==============================================
+``hit_valid``, ``hit_keep``, ``hit_last``                    in         500 ps    373 ps        stage 8 register anywhere along the spine
+``hit_found``, ``hit_lane``                                  in         500 ps    373 ps        stage 8 register anywhere along the spine
+``adv``                                                      in         150 ps    723 ps        register beside the collector
+``rst``                                                      in         200 ps    673 ps        register beside the collector
+``cfg_`` requests, ``cfg_flush``                             in         450 ps    423 ps        spine register of the ``cfg_`` bus
+``adv_early``                                                out        450 ps    423 ps        about 340 um to the mid-spine register
+``cfg_rdata``, ``idle``                                      out        450 ps    423 ps        about 700 um to the control logic
+``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``           out        695 ps    178 ps        top latency to the clock pin (220 ps), port wire (25 ps)
+``m_axis_tready``                                            in         475 ps    398 ps        450 ps outside the engine, port wire (25 ps)
+===========================================================  =========  ========  ============  ==============================================
+
+The ``m_axis_`` figures of the collector are counted from its ``clk`` pin, not from the mean arrival. The 178 ps inside cover the latency to the output register as well. In the shift mode the scan ports have 4.0 ns outside of the 10 ns period at the top, and 4.5 ns at a partition, which also allows for the top's wiring to its pins.
+
+Verification
+------------
+
+The self-checking testbench drives the top with a ring master, a text source and an event sink, and compares each output word and ring response with the reference model. The ring master resends from the first refused frame with ``restart`` set. The testbench also checks the AXI4-Stream rules at ``m_axis_`` and that ``s_axis_tready`` is low in reset.
+
+==============================  ==================================================================================
+figure                          definition and bound
+==============================  ==================================================================================
+``bench_text_gbps``             8 bytes x accepted beats over the elapsed time, source always valid, sink always ready, hits in bursts of several in one beat averaging under one event a beat, at least 8.8
+``bench_first_event_cycles``    cycles from a beat's acceptance to its first event with no backlog, at most 19
+==============================  ==================================================================================
+
+=========================  ==========================================================================================
+run                        covers
+=========================  ==========================================================================================
+``+test=workload``         the sustained workload, both figures and the activity for power
+``+test=stalls``           random source gaps and sink stalls, including 1-0-1 patterns on ``m_axis_tready``
+``+test=nulls``            sparse ``tkeep`` inside a record, a beat with ``tkeep`` 0, an empty and a one-byte record
+``+test=long``             a full tile of 64 eight-byte literals, one 512-byte literal, a 20-byte literal over three segments, a 256-hit beat with the sink stalled
+``+test=burst``            eight adjacent beats of 16 hits, then 152 quiet beats, at least 8.8 GB/s
+``+test=core_reset``       ``rst_n`` pulses of 1, 5 and 20 cycles in mid-traffic, a read lost to a core reset, a frame and a beat in the first cycle after the reset
+``+test=ring_reset``       ``ring_rst_n`` alone while text flows, the first frame after it
+``+test=control``          stop then table writes, a write with ``run`` set, a reload mid-record, refusals and ``restart``, the clear
+``+test=counters``         a record-number wrap from a loaded start value
+=========================  ==========================================================================================
+
+Two rules are held by assertions in the RTL. The staging register is never loaded at a table write, which every run checks, and the end offset saturates at 2^24-1, which no run reaches in its time. The project's own scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and flat timing across the levels.
