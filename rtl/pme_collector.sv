@@ -1,0 +1,181 @@
+module pme_collector (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         adv,
+  output logic         adv_early,
+  input  logic         hit_valid,
+  input  logic [7:0]   hit_keep,
+  input  logic         hit_last,
+  input  logic [255:0] hit_found,
+  input  logic [767:0] hit_lane,
+  input  logic         cfg_valid,
+  input  logic         cfg_write,
+  input  logic [7:0]   cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  input  logic         cfg_flush,
+  output logic [31:0]  cfg_rdata,
+  output logic         idle,
+  output logic [63:0]  m_axis_tdata,
+  output logic         m_axis_tuser,
+  output logic         m_axis_tlast,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]   scan_out
+);
+
+  logic         push;
+  logic [3:0]   beat_bytes;
+  logic [24:0]  byte_sum;
+  logic [23:0]  record_bytes;
+  logic [3:0]   queue_count;
+  logic         take_ready;
+  logic         take;
+  logic [11:0]  take_select;
+  logic [255:0] take_found;
+  logic         take_last;
+  logic [11:0]  read_select;
+  logic [767:0] read_lane;
+  logic [7:0]   read_keep;
+  logic [23:0]  read_base;
+  logic         release_entry;
+  logic         record_write;
+  logic [31:0]  record;
+  logic         room;
+  logic [2:0]   reserve;
+  logic         write_valid;
+  logic [3:0]   write_slots;
+  logic         write_hv;
+  logic [255:0] write_data;
+  logic         form_busy;
+  logic         buffer_empty;
+
+  // scan chains are stitched in the layout
+  assign scan_out = '0;
+
+  // byte count of the record at the spine
+  assign push = adv && hit_valid && ((|hit_found) || hit_last);
+
+  always_comb begin
+    beat_bytes = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      beat_bytes = beat_bytes + 4'(hit_keep[lane]);
+    end
+    byte_sum = {1'b0, record_bytes} + 25'(beat_bytes);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_bytes <= '0;
+    end else if (adv && hit_valid) begin
+      if (hit_last) begin
+        record_bytes <= '0;
+      end else if (byte_sum[24]) begin
+        record_bytes <= '1;
+      end else begin
+        record_bytes <= byte_sum[23:0];
+      end
+    end
+  end
+
+  // advance look-ahead
+  // The top delays adv_early by two registers, so up to four beats can still
+  // arrive once this is decided. The queue keeps room for all of them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adv_early <= 1'b0;
+    end else begin
+      adv_early <= (5'(queue_count) + 5'(adv)) <= 5'd9;
+    end
+  end
+
+  // hit queue
+  pme_collector_queue u_queue (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .push          (push),
+    .push_found    (hit_found),
+    .push_lane     (hit_lane),
+    .push_keep     (hit_keep),
+    .push_last     (hit_last),
+    .push_base     (record_bytes),
+    .take          (take),
+    .take_ready    (take_ready),
+    .take_select   (take_select),
+    .take_found    (take_found),
+    .take_last     (take_last),
+    .read_select   (read_select),
+    .read_lane     (read_lane),
+    .read_keep     (read_keep),
+    .read_base     (read_base),
+    .release_entry (release_entry),
+    .count         (queue_count)
+  );
+
+  // event formation
+  pme_collector_form u_form (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .take_ready    (take_ready),
+    .take_select   (take_select),
+    .take_found    (take_found),
+    .take_last     (take_last),
+    .take          (take),
+    .read_select   (read_select),
+    .read_lane     (read_lane),
+    .read_keep     (read_keep),
+    .read_base     (read_base),
+    .release_entry (release_entry),
+    .flush         (cfg_flush),
+    .record_write  (record_write),
+    .record_wdata  (cfg_wdata),
+    .record        (record),
+    .room          (room),
+    .reserve       (reserve),
+    .write_valid   (write_valid),
+    .write_slots   (write_slots),
+    .write_hv      (write_hv),
+    .write_data    (write_data),
+    .busy          (form_busy)
+  );
+
+  // event buffer and output
+  pme_collector_buffer u_buffer (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .reserve       (reserve),
+    .room          (room),
+    .write_valid   (write_valid),
+    .write_slots   (write_slots),
+    .write_hv      (write_hv),
+    .write_data    (write_data),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .empty         (buffer_empty)
+  );
+
+  // configuration
+  assign record_write = cfg_valid && cfg_write && (cfg_addr == 8'h00);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_rdata <= '0;
+    end else if (cfg_valid && !cfg_write && (cfg_addr == 8'h00)) begin
+      cfg_rdata <= record;
+    end else begin
+      cfg_rdata <= '0;
+    end
+  end
+
+  assign idle = (queue_count == '0) && !form_busy && buffer_empty;
+
+endmodule
