@@ -99,7 +99,7 @@ A request for this engine is refused when any of these holds: the core is in res
 
 Taken writes and reads enter a queue of 8 entries into the ``clk`` domain and are carried out in order. For each taken read the station sends exactly one response: ``kind`` 2 with the read's address and data, or, if the core is reset before the read completes, ``kind`` 2 with ``refused`` set and data 0. A response goes into the first slot that leaves the station empty, which is either an empty incoming slot or the slot of a frame that this engine takes. A response has hop 0.
 
-The ring reset is common to the whole chain: the system resets every station together. While ``ring_rst_n`` is low, ``ring_out_valid`` is 0.
+The ring reset is common to the whole chain: the system resets every station together. From the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls until it rises, ``ring_out_valid`` is 0.
 
 Registers
 ---------
@@ -152,6 +152,6 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Each may be asserted alone, at any time, for at least one period of its own clock. Both are synchronised inside the engine.
 
-While the core is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, buffered events are lost, and the ring station refuses every request for this engine. The station sees the core reset from its first ``ring_clk`` edge after ``rst_n`` falls. The queue between the domains is cleared only while both sides hold it in reset, so no half-cleared state remains. Reads that were taken and not yet answered are answered with a refused response. The core leaves reset a few ring cycles after ``rst_n`` rises, once the handshake is complete; ``s_axis_tready`` may then rise, with ``run`` set again over the ring, and the station takes requests again. Registers return to their reset values, so ``run`` is clear after a core reset.
+From the third rising edge of ``clk`` after ``rst_n`` falls until the core leaves reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0; a beat accepted in the two cycles before is lost with the rest. While the core is in reset, buffered events are lost, and the ring station refuses every request for this engine. The station sees the core reset from its first ``ring_clk`` edge after ``rst_n`` falls. The queue between the domains is cleared only while both sides hold it in reset, so no half-cleared state remains. Reads that were taken and not yet answered are answered with a refused response. The core leaves reset a few ring cycles after ``rst_n`` rises, once the handshake is complete; ``s_axis_tready`` may then rise, with ``run`` set again over the ring, and the station takes requests again. Registers return to their reset values, so ``run`` is clear after a core reset.
 
-While the ring is in reset, the core keeps running, frames queued but not yet carried out are lost, and ``ring_out_valid`` is 0. After ``ring_rst_n`` rises, the station takes frames from its first cycle once the handshake with the core side is complete, a few ring cycles later; until then it refuses them.
+While the ring is in reset, the core keeps running, frames queued but not yet carried out are lost, and ``ring_out_valid`` is 0 from the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls. After ``ring_rst_n`` rises, the station takes frames from its first cycle once the handshake with the core side is complete, a few ring cycles later; until then it refuses them.
