@@ -1,0 +1,116 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+LEVELS := pme_tile pme_collector pme_engine
+LEVEL ?= pme_tile
+STAGES := synth floorplan pdn place groute views early
+
+RTL ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+BLOCKS_pme_engine := pme_tile pme_collector
+
+help:
+	@echo "make pme_tile-place | make place LEVEL=pme_tile | stages: $(STAGES) | levels: $(LEVELS) | make flow"
+
+# hash stamps
+# a stage is redone when the content of one of its inputs changes, whatever the dates on a fresh checkout say
+define stamp
+@mkdir -p $(@D)
+@md5sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+@mkdir -p build/$(1)/logs build/$(1)/reports
+@start=$$(date +%s); \
+  LEVEL=$(1) BUILD_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -40 build/$(1)/logs/$(3).log; exit 1; }; \
+  echo "$(3) $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtimes.txt
+@echo "$(1) $(3) done"
+endef
+
+define picture
+@printf '%s\n' 'set skip_platform_read 1' 'source flow/common.tcl' 'read_lef $$tech_lef' \
+  'foreach lef [concat $$cell_lefs $$memory_lefs $$block_lefs] { read_lef $$lef }' \
+  'read_def build/$(1)/$(2)' $(4) > build/$(1)/logs/$(3).tcl
+@LEVEL=$(1) BUILD_DIR=build/$(1) BLOCKS="$(BLOCKS_$(1))" $(VIEWER) build/$(1)/logs/$(3).tcl > build/$(1)/logs/$(3).log 2>&1
+@test -s build/$(1)/$(3)
+endef
+
+placement_view = 'gui::show {' 'gui::fit' 'gui::set_display_controls "Nets/Power" visible false' \
+  'gui::set_display_controls "Nets/Ground" visible false' 'save_image -resolution 0.2 build/$(1)/4_place.png' '} false'
+
+# congestion markers from the router's own report over the placed cells
+congestion_view = 'set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion build/$(1)/reports/congestion.rpt]' \
+  'gui::show {' 'gui::select_marker_category $$category' 'gui::fit' \
+  'gui::set_display_controls "Nets/Power" visible false' 'gui::set_display_controls "Nets/Ground" visible false' \
+  'gui::set_display_controls "Instances/StdCells/*" visible false' 'save_image -resolution 0.2 build/$(1)/5_groute.png' '} false'
+
+
+FORCE:
+
+define level_rules
+build/$(1)/stamps/synth.md5: $$(RTL) tools/synth.tcl tools/tools.mk flow/common.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/1_synth.v: build/$(1)/stamps/synth.md5
+	$$(call run_stage,$(1),$$(SYNTH) $$(SYNTH_SCRIPT) $$(RTL),1_synth)
+
+build/$(1)/stamps/floorplan.md5: build/$(1)/1_synth.v flow/common.tcl flow/floorplan.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b).lef build/$(b)/views/$(b)_ss.lib) FORCE
+	$$(stamp)
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.md5
+	$$(call run_stage,$(1),$$(PNR) flow/floorplan.tcl,2_floorplan)
+
+build/$(1)/stamps/pdn.md5: build/$(1)/2_floorplan.odb flow/common.tcl flow/pdn.tcl flow/$(1)/settings.tcl flow/$(1)/pdn.tcl FORCE
+	$$(stamp)
+build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn.md5
+	$$(call run_stage,$(1),$$(PNR) flow/pdn.tcl,3_pdn)
+
+build/$(1)/stamps/place.md5: build/$(1)/3_pdn.odb flow/common.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/4_place.odb: build/$(1)/stamps/place.md5
+	$$(call run_stage,$(1),$$(PNR) flow/place.tcl,4_place)
+build/$(1)/4_place.png: build/$(1)/4_place.odb
+	$$(call picture,$(1),4_place.def,4_place.png,$$(call placement_view,$(1)))
+
+build/$(1)/stamps/groute.md5: build/$(1)/4_place.odb flow/common.tcl flow/groute.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/5_groute.odb: build/$(1)/stamps/groute.md5
+	$$(call run_stage,$(1),$$(PNR) flow/groute.tcl,5_groute)
+build/$(1)/5_groute.png: build/$(1)/5_groute.odb
+	$$(call picture,$(1),4_place.def,5_groute.png,$$(call congestion_view,$(1)))
+
+build/$(1)/stamps/views.md5: build/$(1)/4_place.odb flow/common.tcl flow/views.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/views/$(1).lef: build/$(1)/stamps/views.md5
+	$$(call run_stage,$(1),$$(PNR) flow/views.tcl,views_lef)
+	$$(call run_stage,$(1),env CORNER=ss $$(PNR) flow/views.tcl,views_ss)
+	$$(call run_stage,$(1),env CORNER=tt $$(PNR) flow/views.tcl,views_tt)
+	$$(call run_stage,$(1),env CORNER=ff $$(PNR) flow/views.tcl,views_ff)
+build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_tt.lib build/$(1)/views/$(1)_ff.lib: build/$(1)/views/$(1).lef
+
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-pdn: build/$(1)/3_pdn.odb
+$(1)-place: build/$(1)/4_place.odb build/$(1)/4_place.png
+$(1)-groute: $(1)-place build/$(1)/5_groute.odb build/$(1)/5_groute.png
+$(1)-views: build/$(1)/views/$(1).lef
+$(1)-early: build/$(1)/4_place.odb
+	@mkdir -p build/$(1)/early
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(THREADS) --early build/$(1)/4_place.def --out build/$(1)/early 2>&1 | tee build/$(1)/logs/early.log
+$(1)-clean:
+	rm -rf build/$(1)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-groute $(1)-views $(1)-early $(1)-clean
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+$(STAGES): %: $(LEVEL)-%
+
+flow: pme_tile-groute pme_tile-views pme_collector-place pme_collector-views pme_engine-place
+
+ci:
+	scripts/ci.sh
+
+.PHONY: help flow ci FORCE $(STAGES)

@@ -1,0 +1,34 @@
+# tester clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan shift holds scan_en high, which selects scan data at every flop and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the event buffers have a typical view only, so they take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# drivers and loads
+set data_inputs [all_inputs -no_clocks]
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 5 [all_outputs]
+set_load 10 [get_ports m_axis_*]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# every port
+# the tester allows 4 ns outside the engine and the top's own wiring takes up to 0.5 ns more
+set_input_delay {*}$outside -max 4500 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 4500 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

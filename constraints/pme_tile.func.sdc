@@ -1,0 +1,57 @@
+# core clock
+create_clock -name clk -period 900 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the table macros have a typical view only, so they take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
+
+# drivers and loads
+set data_inputs [all_inputs -no_clocks]
+# abstract views are written without a driving cell, which would otherwise be counted into every arc
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# class codes and beat metadata
+# the top spends 600 ps from its class SRAM clock to the tile pins (218 ps read, 10% derate, spine repeaters), leaving 273 ps to the class input register
+set_input_delay {*}$outside -max 600 [get_ports {cls_code[*] txt_valid txt_keep[*] txt_last}]
+set_input_delay {*}$outside -min 0 [get_ports {cls_code[*] txt_valid txt_keep[*] txt_last}]
+
+# pipeline advance
+# adv leaves a top register beside the tile pins, so 150 ps is the top's share and the tile has the rest for its clock gates and enables
+set_input_delay {*}$outside -max 150 [get_ports adv]
+set_input_delay {*}$outside -min 0 [get_ports adv]
+
+# reset
+set_input_delay {*}$outside -max 200 [get_ports rst]
+set_input_delay {*}$outside -min 0 [get_ports rst]
+
+# configuration bus
+# the spine drives the bus straight from its own registers, which cost the top 250 ps with the wire to the pins;
+# read data gets half the period on each side because the top selects among the partitions before its register
+set_input_delay {*}$outside -max 250 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_flush cfg_clear}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] cfg_flush cfg_clear}]
+set_output_delay {*}$outside -max 450 [get_ports {cfg_rdata[*] cfg_busy}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_rdata[*] cfg_busy}]
+
+# hits to the spine register
+# the stage 8 register stands in the spine up to 125 um from the tile edge, so the top keeps 500 ps and the tile 373 ps from its hit register
+set_output_delay {*}$outside -max 500 [get_ports {hit_found[*] hit_lane[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {hit_found[*] hit_lane[*]}]
+
+# scan
+set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,65 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+# corner and threshold flavours
+set corner ss
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set corner_tag [dict get {ss SS tt TT ff FF} $corner]
+set flavours {R L}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour $flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+
+set cell_libs {}
+foreach flavour $flavours {
+  set vt ${flavour}VT
+  lappend cell_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+}
+
+# the memories ship one typical view, used at every corner
+set memory_masters {fakeram7_64x256 fakeram7_256x32 fakeregfile_128x64}
+set memory_lefs {}
+set memory_libs {}
+foreach master $memory_masters {
+  lappend memory_lefs $platform_dir/lef/$master.lef
+  lappend memory_libs $lib_dir/$master.lib
+}
+
+# hardened partitions seen from the top
+set block_lefs {}
+set block_libs {}
+if {[info exists ::env(BLOCKS)]} {
+  foreach block $::env(BLOCKS) {
+    lappend block_lefs $build_dir/../$block/views/$block.lef
+    lappend block_libs $build_dir/../$block/views/${block}_${corner}.lib
+  }
+}
+
+# DFFHQx4 has no scan twin, the xp sizes crowd the pins, and scan flops and clock gates come only from the RTL and the scan swap
+set dont_use_cells {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+set func_sdc constraints/$level.func.sdc
+
+# timing libraries
+if {![info exists skip_platform_read]} {
+  foreach lib [concat $cell_libs $memory_libs $block_libs] {
+    read_liberty $lib
+  }
+}

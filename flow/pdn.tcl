@@ -1,0 +1,16 @@
+source flow/common.tcl
+source flow/$level/settings.tcl
+read_db $build_dir/2_floorplan.odb
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+source flow/$level/pdn.tcl
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build_dir/3_pdn.odb
