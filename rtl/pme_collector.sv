@@ -116,6 +116,29 @@ module pme_collector (
     .count         (queue_count)
   );
 
+  // configuration requests are registered at the pins, as in the tiles, so reads return after the same latency
+  logic request_valid;
+  logic request_write;
+  logic [7:0] request_addr;
+  logic [31:0] request_wdata;
+  logic request_flush;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      request_flush <= 1'b0;
+    end else begin
+      request_valid <= cfg_valid;
+      request_flush <= cfg_flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= cfg_write;
+    request_addr <= cfg_addr;
+    request_wdata <= cfg_wdata;
+  end
+
   // event formation
   pme_collector_form u_form (
     .clk           (clk),
@@ -131,9 +154,9 @@ module pme_collector (
     .read_keep     (read_keep),
     .read_base     (read_base),
     .release_entry (release_entry),
-    .flush         (cfg_flush),
+    .flush         (request_flush),
     .record_write  (record_write),
-    .record_wdata  (cfg_wdata),
+    .record_wdata  (request_wdata),
     .record        (record),
     .room          (room),
     .reserve       (reserve),
@@ -164,18 +187,25 @@ module pme_collector (
   );
 
   // configuration
-  assign record_write = cfg_valid && cfg_write && (cfg_addr == 8'h00);
+  assign record_write = request_valid && request_write && (request_addr == 8'h00);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_rdata <= '0;
-    end else if (cfg_valid && !cfg_write && (cfg_addr == 8'h00)) begin
+    end else if (request_valid && !request_write && (request_addr == 8'h00)) begin
       cfg_rdata <= record;
     end else begin
       cfg_rdata <= '0;
     end
   end
 
-  assign idle = (queue_count == '0) && !form_busy && buffer_empty;
+  // idle is registered, so the path to the spine starts at a flop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= (queue_count == '0) && !form_busy && buffer_empty;
+    end
+  end
 
 endmodule

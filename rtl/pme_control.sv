@@ -213,7 +213,7 @@ module pme_control (
   end
 
   // reads: local registers now, partitions after the spine and back
-  logic [3:0] read_stage;
+  logic [4:0] read_stage;
   logic [5:0] read_source;
   logic [2:0] read_local;
   logic read_issue;
@@ -224,7 +224,7 @@ module pme_control (
     if (rst || !crossing_ready) begin
       read_stage <= '0;
     end else begin
-      read_stage <= {read_stage[2:0], read_issue};
+      read_stage <= {read_stage[3:0], read_issue};
     end
   end
 
@@ -255,6 +255,6 @@ module pme_control (
     end
   end
 
-  assign response_send = read_stage[3] && crossing_ready;
+  assign response_send = read_stage[4] && crossing_ready;
 
 endmodule

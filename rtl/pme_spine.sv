@@ -109,14 +109,14 @@ module pme_spine (
     assign hit_lane[192*tile +: 192] = lane;
   end
 
-  // a beat leaving stage 8 takes up to three cycles to show in the collector's idle
-  logic [2:0] hit_recent;
+  // a beat leaving stage 8 takes up to four cycles to show in the collector's registered idle
+  logic [3:0] hit_recent;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_recent <= '0;
     end else begin
-      hit_recent <= {hit_recent[1:0], hit_valid};
+      hit_recent <= {hit_recent[2:0], hit_valid};
     end
   end
 

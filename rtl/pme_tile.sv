@@ -41,6 +41,32 @@ module pme_tile #(
   // scan chains are stitched in the layout
   assign scan_out = '0;
 
+  // configuration requests are registered at the pins, so decode and read select get a whole cycle
+  logic request_valid;
+  logic request_write;
+  logic [7:0] request_addr;
+  logic [31:0] request_wdata;
+  logic request_flush;
+  logic request_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+      request_flush <= 1'b0;
+      request_clear <= 1'b0;
+    end else begin
+      request_valid <= cfg_valid;
+      request_flush <= cfg_flush;
+      request_clear <= cfg_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= cfg_write;
+    request_addr <= cfg_addr;
+    request_wdata <= cfg_wdata;
+  end
+
   // configuration
   pme_tile_config #(
     .SEGMENTS (SEGMENTS)
@@ -48,12 +74,12 @@ module pme_tile #(
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
-    .cfg_valid   (cfg_valid),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_flush   (cfg_flush),
-    .cfg_clear   (cfg_clear),
+    .cfg_valid   (request_valid),
+    .cfg_write   (request_write),
+    .cfg_addr    (request_addr),
+    .cfg_wdata   (request_wdata),
+    .cfg_flush   (request_flush),
+    .cfg_clear   (request_clear),
     .cfg_rdata   (cfg_rdata),
     .cfg_busy    (cfg_busy),
     .staging     (staging),

@@ -196,12 +196,15 @@ module pme_collector_unit_tb;
     end
   end
 
-  // configuration reads return data the cycle after the request
+  // configuration reads return data two cycles after the request
+  logic read_issued;
+
   always @(posedge clk) begin
     if (read_pending) begin
       read_value <= cfg_rdata;
     end
-    read_pending <= cfg_valid && !cfg_write;
+    read_issued <= cfg_valid && !cfg_write;
+    read_pending <= read_issued;
   end
 
   // stimulus

@@ -129,6 +129,7 @@ module pme_tile_unit_tb;
     cfg_addr = address;
     @(negedge clk);
     cfg_valid = 1'b0;
+    @(negedge clk);
     data = cfg_rdata;
   endtask
 
@@ -146,6 +147,7 @@ module pme_tile_unit_tb;
     cfg_clear = 1'b1;
     @(negedge clk);
     cfg_clear = 1'b0;
+    @(negedge clk);
     cycles = 0;
     while (cfg_busy === 1'b1) begin
       @(negedge clk);
