@@ -6,6 +6,66 @@ synth = "build/pme_tile/1_synth.v"
 def = "build/pme_tile/6_final.def"
 gds = "build/pme_tile/6_final.gds"
 
+# port budgets, the partition's share of the top's paths (see the specification, Budgets)
+[[timing.port]]
+name = "cls_code*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "txt_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "adv"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "hit_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pme_tile.func.sdc"]
