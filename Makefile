@@ -114,3 +114,4 @@ ci:
 	scripts/ci.sh
 
 .PHONY: help flow ci FORCE $(STAGES)
+include scripts/checks.mk

@@ -1,0 +1,88 @@
+# own checks
+
+include tools/sim.mk
+
+CHECKS := build/checks
+SCAN_STAGE ?= 4_place
+CASE_LEVEL ?= pme_tile
+SCAN_CASES := $(basename $(notdir $(wildcard tests/cases/scan_*.tcl)))
+RESET_CASES := $(basename $(notdir $(wildcard tests/cases/reset_*.patch)))
+
+# gate models
+# the kit ships no Verilog for its cells, so they are written from the typical Liberty of every flavour into the build folder
+model_libs := $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_*.lib*)))
+scan_models = $(CHECKS)/cells.v tb/macros/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/macros/fake*.sv))
+
+$(CHECKS)/cells.v: tools/sim.mk scripts/checks.mk
+	@mkdir -p $(@D)
+	@test -n "$(model_libs)" || { echo "no cell Liberty under $(FLOW_HOME)/platforms/asap7"; exit 1; }
+	@$(call cell_models,$(model_libs),$@) > $(CHECKS)/cells.log 2>&1
+
+# scan shift
+# level, output folder and an optional bad case
+define scan_trace
+tclsh scripts/scan_shift.tcl -level $(1) -netlist build/$(1)/$(SCAN_STAGE).v -out $(2) -models "$(scan_models)" \
+  -blocks "$(foreach block,$(BLOCKS_$(1)),$(block)=build/$(block)/$(SCAN_STAGE).v)" $(if $(3),-case $(3))
+endef
+
+define scan_rules
+$(1)-scan: build/$(1)/$(SCAN_STAGE).odb $(CHECKS)/cells.v
+	@rm -rf $(CHECKS)/$(1)-scan
+	@mkdir -p $(CHECKS)/$(1)-scan
+	@start=$$$$(date +%s); \
+	  $(call scan_trace,$(1),$(CHECKS)/$(1)-scan) | tee $(CHECKS)/$(1)-scan/scan.log; \
+	  $(call simulate_gates,$(CHECKS)/$(1)-scan/scan.f,scan_shift_tb) > $(CHECKS)/$(1)-scan/sim.log 2>&1 || true; \
+	  grep -E '^(chain|scan shift)' $(CHECKS)/$(1)-scan/sim.log | tee -a $(CHECKS)/$(1)-scan/scan.log || true; \
+	  echo "$(1) $(SCAN_STAGE) scan shift $$$$(( $$$$(date +%s) - start )) s"
+	@grep -q '^scan shift PASS' $(CHECKS)/$(1)-scan/scan.log || { tail -20 $(CHECKS)/$(1)-scan/sim.log; exit 1; }
+
+.PHONY: $(1)-scan
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+check-scan: $(foreach level,$(LEVELS),$(level)-scan)
+
+# each bad case must fail on the chain that it breaks
+scan-case-%: build/$(CASE_LEVEL)/$(SCAN_STAGE).odb $(CHECKS)/cells.v tests/cases/%.tcl
+	@rm -rf $(CHECKS)/$*
+	@mkdir -p $(CHECKS)/$*
+	@if { $(call scan_trace,$(CASE_LEVEL),$(CHECKS)/$*,tests/cases/$*.tcl) && \
+	    $(call simulate_gates,$(CHECKS)/$*/scan.f,scan_shift_tb); } > $(CHECKS)/$*/scan.log 2>&1; then \
+	  echo "$*: the scan check passed a broken netlist"; exit 1; fi
+	@grep -E '^(case|FAIL|chain .*FAIL)' $(CHECKS)/$*/scan.log
+	@grep -q "^chain $$(sed -n 's/^set case_chain //p' tests/cases/$*.tcl)[ :].*FAIL" $(CHECKS)/$*/scan.log
+	@echo "$*: failed as expected"
+
+check-scan-cases: $(addprefix scan-case-,$(SCAN_CASES))
+
+# four-state reset
+reset_models = $(sort $(wildcard tb/macros/*.sv))
+
+check-reset:
+	@rm -rf $(CHECKS)/reset
+	@mkdir -p $(CHECKS)/reset
+	@start=$$(date +%s); \
+	  $(call simulate,$(RTL) $(reset_models) scripts/reset_check.sv,reset_check_tb) > $(CHECKS)/reset/sim.log 2>&1 || true; \
+	  grep -E '^(FAIL|reset check)' $(CHECKS)/reset/sim.log || true; \
+	  echo "reset check $$(( $$(date +%s) - start )) s"
+	@grep -q '^reset check PASS' $(CHECKS)/reset/sim.log || { tail -20 $(CHECKS)/reset/sim.log; exit 1; }
+
+# each patch takes one reset out of a copy of the RTL, and the check must name the output that it leaves unknown
+reset-case-%: tests/cases/%.patch
+	@rm -rf $(CHECKS)/$*
+	@mkdir -p $(CHECKS)/$*
+	@cp -r rtl $(CHECKS)/$*/rtl
+	patch -p1 -d $(CHECKS)/$* < tests/cases/$*.patch
+	@if $(call simulate,$(addprefix $(CHECKS)/$*/,$(RTL)) $(reset_models) scripts/reset_check.sv,reset_check_tb) \
+	    > $(CHECKS)/$*/sim.log 2>&1; then \
+	  echo "$*: the reset check passed a design without the reset"; exit 1; fi
+	@grep -E '^(FAIL|reset check)' $(CHECKS)/$*/sim.log
+	@grep -q "^FAIL $$(sed -n 's/^# unknown after reset: //p' tests/cases/$*.patch) " $(CHECKS)/$*/sim.log
+	@echo "$*: failed as expected"
+
+check-reset-cases: $(addprefix reset-case-,$(RESET_CASES))
+
+check-cases: check-scan-cases check-reset-cases
+
+.PHONY: check-scan check-scan-cases check-reset check-reset-cases check-cases
