@@ -1,0 +1,41 @@
+# floorplan
+set tile_master pme_tile
+set tile_index_pattern {u_tile(\d+)$}
+set collector_master pme_collector
+set class_master fakeram7_256x32
+set class_lane_pattern {g_lane\\?\[(\d+)}
+set spine_min_height 40.0
+set channel_width 8.64
+set edge_margin 2.16
+set core_margin 0.54
+set east_margin 6.48
+set port_window 40.0
+set frontend_min_width 64.8
+set input_strip 10.8
+set class_column_gap 17.28
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set tap_distance 25
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_pitch 0.192
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+
+# power grid
+set bump_pitch 50.0
+set bump_size 16.0
+
+# placement
+set place_density 0.55
+
+# global route
+set layer_adjustment 0.25
+
+# scan
+set scan_chains {clk {18 19} ring_clk {20}}
+set scan_not_last {*.meta*}
+set scan_band_height 10.0
