@@ -46,10 +46,23 @@ set_output_delay {*}$ring -max 2250 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # scan
-set_input_delay {*}$core -max 450 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# functional operation holds scan_en at 0, which the interface requires; shift mode holds it at 1 in its own constraints
+set_case_analysis 0 [get_ports scan_en]
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_scan_in [get_ports scan_in\[$chain\]]
+  lappend core_scan_out [get_ports scan_out\[$chain\]]
+}
+set_input_delay {*}$core -max 450 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+# chain 20 holds the ring_clk flops
+set_input_delay {*}$ring -max 450 [get_ports {scan_in[20]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$ring -max 450 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[20]}]
 
 # reset pins
 # rst_n and ring_rst_n are asynchronous and each enters its own reset synchroniser, so they get a bound of one core period and no hold check

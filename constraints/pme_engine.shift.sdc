@@ -29,8 +29,12 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # ports on the core clock
-set core_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready scan_in[*]}]
-set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid scan_out[*]}]
+set core_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
+set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_inputs [get_ports scan_in\[$chain\]]
+  lappend core_outputs [get_ports scan_out\[$chain\]]
+}
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
@@ -41,6 +45,11 @@ set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+# chain 20 holds the ring_clk flops
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[20]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[20]}]
 
 # reset pins
 # rst_n and ring_rst_n are asynchronous and each enters its own reset synchroniser, so they get a bound of one core period and no hold check
