@@ -24,8 +24,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # class codes and beat metadata
-# the top spends 600 ps from its class SRAM clock to the tile pins (218 ps read, 10% derate, spine repeaters), leaving 273 ps to the class input register
-set_input_delay {*}$outside -max 600 [get_ports {cls_code[*] txt_valid txt_keep[*] txt_last}]
+# the top spends 750 ps from its class SRAM clock to the east tiles' pins (218 ps read, 10% derate, about 500 um of repeated spine),
+# so the class input register must sit at the pins with 123 ps left
+set_input_delay {*}$outside -max 750 [get_ports {cls_code[*] txt_valid txt_keep[*] txt_last}]
 set_input_delay {*}$outside -min 0 [get_ports {cls_code[*] txt_valid txt_keep[*] txt_last}]
 
 # pipeline advance

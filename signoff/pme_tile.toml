@@ -10,14 +10,14 @@ gds = "build/pme_tile/6_final.gds"
 [[timing.port]]
 name = "cls_code*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "txt_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.75]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
