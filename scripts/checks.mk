@@ -86,3 +86,9 @@ check-reset-cases: $(addprefix reset-case-,$(RESET_CASES))
 check-cases: check-scan-cases check-reset-cases
 
 .PHONY: check-scan check-scan-cases check-reset check-reset-cases check-cases
+
+# floorplan and scan targets of the placed levels
+check-floorplan:
+	$(VIEWER) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan
