@@ -6,10 +6,13 @@ SHELL := /bin/bash
 
 LEVELS := pme_tile pme_collector pme_engine
 LEVEL ?= pme_tile
-STAGES := synth floorplan pdn place groute views early
+STAGES := synth floorplan pdn place groute cts route final eco views early
 
 RTL ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 BLOCKS_pme_engine := pme_tile pme_collector
+
+# database that a level's views are written from
+VIEWS_FROM_pme_tile := 6_final
 
 help:
 	@echo "make pme_tile-place | make place LEVEL=pme_tile | stages: $(STAGES) | levels: $(LEVELS) | make flow"
@@ -47,6 +50,9 @@ congestion_view = 'set category [odb::dbMarkerCategory_fromTR [[ord::get_db] get
   'gui::set_display_controls "Nets/Power" visible false' 'gui::set_display_controls "Nets/Ground" visible false' \
   'gui::set_display_controls "Instances/StdCells/*" visible false' 'save_image -resolution 0.2 build/$(1)/5_groute.png' '} false'
 
+layout_view = 'gui::show {' 'gui::fit' 'gui::set_display_controls "Nets/Power" visible false' \
+  'gui::set_display_controls "Nets/Ground" visible false' 'gui::set_display_controls "Instances/Physical/*" visible false' \
+  'save_image -resolution 0.2 build/$(1)/6_final.png' '} false'
 
 FORCE:
 
@@ -80,13 +86,36 @@ build/$(1)/5_groute.odb: build/$(1)/stamps/groute.md5
 build/$(1)/5_groute.png: build/$(1)/5_groute.odb
 	$$(call picture,$(1),4_place.def,5_groute.png,$$(call congestion_view,$(1)))
 
-build/$(1)/stamps/views.md5: build/$(1)/4_place.odb flow/common.tcl flow/views.tcl constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/cts.md5: build/$(1)/4_place.odb flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/4_cts.odb: build/$(1)/stamps/cts.md5
+	$$(call run_stage,$(1),$$(PNR) flow/cts.tcl,4_cts)
+
+build/$(1)/stamps/route.md5: build/$(1)/4_cts.odb flow/common.tcl flow/route.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/5_route.odb: build/$(1)/stamps/route.md5
+	$$(call run_stage,$(1),$$(PNR) flow/route.tcl,5_route)
+
+build/$(1)/stamps/final.md5: build/$(1)/5_route.odb flow/common.tcl flow/final.tcl flow/gds_merge.py constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/6_final.odb: build/$(1)/stamps/final.md5
+	$$(call run_stage,$(1),$$(PNR) flow/final.tcl,6_final)
+build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb
+build/$(1)/6_final.png: build/$(1)/6_final.odb
+	$$(call picture,$(1),6_final.def,6_final.png,$$(call layout_view,$(1)))
+
+build/$(1)/stamps/eco.md5: build/$(1)/6_final.odb flow/common.tcl flow/eco.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+build/$(1)/7_eco.odb: build/$(1)/stamps/eco.md5
+	$$(call run_stage,$(1),$$(PNR) flow/eco.tcl,7_eco)
+
+build/$(1)/stamps/views.md5: build/$(1)/$$(or $$(VIEWS_FROM_$(1)),4_place).odb flow/common.tcl flow/views.tcl constraints/$(1).func.sdc FORCE
 	$$(stamp)
 build/$(1)/views/$(1).lef: build/$(1)/stamps/views.md5
-	$$(call run_stage,$(1),$$(PNR) flow/views.tcl,views_lef)
-	$$(call run_stage,$(1),env CORNER=ss $$(PNR) flow/views.tcl,views_ss)
-	$$(call run_stage,$(1),env CORNER=tt $$(PNR) flow/views.tcl,views_tt)
-	$$(call run_stage,$(1),env CORNER=ff $$(PNR) flow/views.tcl,views_ff)
+	$$(call run_stage,$(1),env VIEW_DB=$$(or $$(VIEWS_FROM_$(1)),4_place) $$(PNR) flow/views.tcl,views_lef)
+	$$(call run_stage,$(1),env VIEW_DB=$$(or $$(VIEWS_FROM_$(1)),4_place) CORNER=ss $$(PNR) flow/views.tcl,views_ss)
+	$$(call run_stage,$(1),env VIEW_DB=$$(or $$(VIEWS_FROM_$(1)),4_place) CORNER=tt $$(PNR) flow/views.tcl,views_tt)
+	$$(call run_stage,$(1),env VIEW_DB=$$(or $$(VIEWS_FROM_$(1)),4_place) CORNER=ff $$(PNR) flow/views.tcl,views_ff)
 build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_tt.lib build/$(1)/views/$(1)_ff.lib: build/$(1)/views/$(1).lef
 
 $(1)-synth: build/$(1)/1_synth.v
@@ -94,6 +123,10 @@ $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-pdn: build/$(1)/3_pdn.odb
 $(1)-place: build/$(1)/4_place.odb build/$(1)/4_place.png
 $(1)-groute: $(1)-place build/$(1)/5_groute.odb build/$(1)/5_groute.png
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.odb build/$(1)/6_final.png
+$(1)-eco: build/$(1)/7_eco.odb
 $(1)-views: build/$(1)/views/$(1).lef
 $(1)-early: build/$(1)/4_place.odb
 	@mkdir -p build/$(1)/early
@@ -101,7 +134,7 @@ $(1)-early: build/$(1)/4_place.odb
 $(1)-clean:
 	rm -rf build/$(1)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-groute $(1)-views $(1)-early $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-groute $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-views $(1)-early $(1)-clean
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -17,16 +17,21 @@ foreach flavour $flavours {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 
-set cell_libs {}
-foreach flavour $flavours {
-  set vt ${flavour}VT
-  lappend cell_libs \
-    $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+proc corner_cell_libs {tag} {
+  global lib_dir flavours
+  set libs {}
+  foreach flavour $flavours {
+    set vt ${flavour}VT
+    lappend libs \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  return $libs
 }
+set cell_libs [corner_cell_libs $corner_tag]
 
 # the memories ship one typical view, used at every corner
 set memory_masters {fakeram7_64x256 fakeram7_256x32 fakeregfile_128x64}
@@ -40,11 +45,13 @@ foreach master $memory_masters {
 # hardened partitions seen from the top
 set block_lefs {}
 set block_libs {}
+set blocks {}
 if {[info exists ::env(BLOCKS)]} {
-  foreach block $::env(BLOCKS) {
-    lappend block_lefs $build_dir/../$block/views/$block.lef
-    lappend block_libs $build_dir/../$block/views/${block}_${corner}.lib
-  }
+  set blocks $::env(BLOCKS)
+}
+foreach block $blocks {
+  lappend block_lefs $build_dir/../$block/views/$block.lef
+  lappend block_libs $build_dir/../$block/views/${block}_${corner}.lib
 }
 
 # DFFHQx4 has no scan twin, the xp sizes crowd the pins, and scan flops and clock gates come only from the RTL and the scan swap
@@ -58,8 +65,22 @@ set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set func_sdc constraints/$level.func.sdc
 
 # timing libraries
+# the repair stages set timing_corners and time the slow and fast corners in one session
 if {![info exists skip_platform_read]} {
-  foreach lib [concat $cell_libs $memory_libs $block_libs] {
-    read_liberty $lib
+  if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+    foreach timing_corner $timing_corners {
+      set libs [concat [corner_cell_libs [dict get {ss SS tt TT ff FF} $timing_corner]] $memory_libs]
+      foreach block $blocks {
+        lappend libs $build_dir/../$block/views/${block}_${timing_corner}.lib
+      }
+      foreach lib $libs {
+        read_liberty -corner $timing_corner $lib
+      }
+    }
+  } else {
+    foreach lib [concat $cell_libs $memory_libs $block_libs] {
+      read_liberty $lib
+    }
   }
 }

@@ -4,7 +4,13 @@ read_db $build_dir/4_place.odb
 read_sdc $func_sdc
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+}
 
 # channels between neighbouring macros of one row
 set block [ord::get_db_block]
@@ -34,7 +40,7 @@ foreach box [lsort -integer -index 0 $boxes] {
 close $channels
 
 # global route
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
 write_guides $build_dir/5_groute.guide
 
 estimate_parasitics -global_routing

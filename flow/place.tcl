@@ -9,6 +9,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # scan flops in place of plain ones
 source flow/scan_swap.tcl
 
+# level's own steps ahead of placement
+if {[file exists flow/$level/place.tcl]} {
+  source flow/$level/place.tcl
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -1,7 +1,11 @@
 # the views leave out the ports' driving cell, which the top's own drivers replace
 set abstract_view 1
 source flow/common.tcl
-read_db $build_dir/4_place.odb
+set view_db 4_place
+if {[info exists ::env(VIEW_DB)]} {
+  set view_db $::env(VIEW_DB)
+}
+read_db $build_dir/$view_db.odb
 file mkdir $build_dir/views
 
 if {![info exists ::env(CORNER)]} {
@@ -9,6 +13,12 @@ if {![info exists ::env(CORNER)]} {
 } else {
   read_sdc $func_sdc
   source $rc_script
-  estimate_parasitics -placement
+
+  # extracted wires once the level is routed, estimates before
+  if {[file exists $build_dir/$view_db.spef]} {
+    read_spef $build_dir/$view_db.spef
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${level}_$corner $build_dir/views/${level}_$corner.lib
 }

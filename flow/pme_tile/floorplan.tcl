@@ -108,6 +108,45 @@ dict for {pair span} $channels {
   create_blockage -region [list [expr {$x1 - 4}] [expr {$band_top - $mouth_depth}] [expr {$x2 + 4}] $band_top] -soft
 }
 
+# channels and clock pockets
+# the channels keep their rows but are blocked for placement, except a pocket beside each table clock pin that lies
+# far from the logic band, where the clock tree puts the buffer of that table; from the band the last wire would be
+# up to 100 um long and too slow for the clock slew limit
+set core_top [expr {$core_margin + $core_height}]
+set channel_bottom [expr {floor(($band_top - $core_margin) / $row_height) * $row_height + $core_margin}]
+dict for {pair span} $channels {
+  lassign $span x1 x2
+  set pockets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $table_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isClocked]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$pin_x > $x1 - 1 && $pin_x < $x2 + 1 && $pin_y - $band_top > $clock_pocket_reach} {
+        set bottom [expr {floor(($pin_y - $clock_pocket_height / 2 - $core_margin) / $row_height) * $row_height + $core_margin}]
+        lappend pockets [list $bottom [expr {$bottom + $clock_pocket_height}]]
+      }
+    }
+  }
+  set y $channel_bottom
+  foreach pocket [lsort -real -index 0 $pockets] {
+    lassign $pocket bottom top
+    if {$bottom > $y} {
+      create_blockage -region [list $x1 $y $x2 $bottom]
+    }
+    set y [expr {max($y, $top)}]
+  }
+  if {$y < $core_top} {
+    create_blockage -region [list $x1 $y $x2 $core_top]
+  }
+}
+
 # pins on the spine edge
 # hits sit above the positions of their segment, the control pins gather round the clock at the middle
 set port_names [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]

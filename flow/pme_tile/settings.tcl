@@ -4,13 +4,15 @@ set core_margin 1.08
 set table_master fakeram7_64x256
 set table_lane_pattern {lane\\?\[(\d+)}
 set table_half_pattern {half\\?\[(\d+)}
-set pin_channel 15.0
+set pin_channel 20.0
 set pair_gap 2.16
 set edge_gap 1.08
 set row_gap 2.16
-set macro_halo_x [expr {$pin_channel / 2 + 0.5}]
-set macro_halo_y 4.32
+set macro_halo_x 1.08
+set macro_halo_y 8.64
 set mouth_depth 5.4
+set clock_pocket_height 2.16
+set clock_pocket_reach 10.0
 set tap_distance 25
 set pin_pitch 0.288
 set pin_layer_hits M5
@@ -22,6 +24,7 @@ set clock_layers M4-M6
 
 # placement
 set place_density 0.62
+set write_data_buffer BUFx4f_ASAP7_75t_R
 
 # scan
 set scan_chains {clk {0 1 2 3}}
@@ -29,4 +32,13 @@ set scan_not_last {}
 set scan_band_height 10.0
 
 # global route
-set layer_adjustment 0.25
+# the upper layers carry no cell pins, so they keep back less for detailed routing
+set layer_adjustments {M2-M3 0.25 M4-M6 0.15}
+
+# clock tree and repair
+set hold_margin 5
+
+# route
+# the global router leaves a few dozen gcells just over the adjusted capacity in the logic band, all with free
+# tracks, which detailed routing closes without violations
+set route_overflow_limit 100

@@ -1,0 +1,45 @@
+set timing_corners {ss ff}
+source flow/common.tcl
+source flow/$level/settings.tcl
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $rc_script
+
+# hand-off files
+# the database and DEF are written before extraction, which drops the router's patches
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_sdc $build_dir/6_final.sdc
+
+# extracted timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner $build_dir/6_final.spef
+}
+foreach timing_corner $timing_corners {
+  puts "corner $timing_corner"
+  report_checks -path_delay min_max -corner $timing_corner -format slack_only -digits 1
+}
+report_tns -digits 1
+report_tns -min -digits 1
+report_clock_skew -digits 1 > $build_dir/reports/final_skew.rpt
+report_clock_latency -digits 1 > $build_dir/reports/final_latency.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $build_dir/reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.rpt
+report_design_area
+
+# layout
+# the kit's cells come from its GDS, and the memories that the kit ships as empty stubs stay empty cells
+set gds_files {}
+foreach flavour $flavours {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+exec klayout -zz -rd tech_file=$platform_dir/KLayout/asap7.lyt \
+  -rd def_file=$build_dir/6_final.def -rd out_file=$build_dir/6_final.gds \
+  -rd lef_files=[join [concat $tech_lef $cell_lefs $memory_lefs $block_lefs]] \
+  -rd gds_files=[join $gds_files] -rd allow_empty=fake.* \
+  -r flow/gds_merge.py >@ stdout 2>@ stderr
