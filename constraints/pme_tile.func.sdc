@@ -26,8 +26,11 @@ set outside [at_mean_arrival clk]
 # class codes and beat metadata
 # the top spends 750 ps from its class SRAM clock to the east tiles' pins (218 ps read, 10% derate, about 500 um of repeated spine),
 # so the class input register must sit at the pins with 123 ps left
-set_input_delay {*}$outside -max 750 [get_ports {cls_code[*] txt_valid txt_keep[*] txt_last}]
-set_input_delay {*}$outside -min 0 [get_ports {cls_code[*] txt_valid txt_keep[*] txt_last}]
+set_input_delay {*}$outside -max 750 [get_ports {cls_code[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cls_code[*]}]
+# the metadata leaves a top flop, so the top needs 550 ps and the tile keeps 323 ps to work out the packing selects
+set_input_delay {*}$outside -max 550 [get_ports {txt_valid txt_keep[*] txt_last}]
+set_input_delay {*}$outside -min 0 [get_ports {txt_valid txt_keep[*] txt_last}]
 
 # pipeline advance
 # adv leaves a top register beside the tile pins, so 150 ps is the top's share and the tile has the rest for its clock gates and enables
@@ -58,3 +61,9 @@ set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# staging register to table write data
+# the staging register never changes in a cycle in which a table is written, which an assertion in the tile's
+# configuration block holds in every simulation, so the write data is stable from the edge before the write;
+# the hold check moves back by one cycle, which saves about 2,000 hold buffers on the 4,096 write data pins
+set_multicycle_path -hold 1 -from [get_cells {u_config.g_staging*.value*}] -to [get_pins {*u_table.u_ram/wd_in*}]

@@ -31,3 +31,8 @@ set_input_delay {*}$outside -max 4500 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 4500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# table write data in shift
+# scan shift writes whatever the shifted staging and enable bits say into the tables, whose contents no scan test
+# observes and which are loaded again after test, so the write data pins keep no hold check in this mode
+set_false_path -hold -to [get_pins {*u_table.u_ram/wd_in*}]

@@ -91,10 +91,32 @@ module pme_tile #(
     .state_clear (state_clear)
   );
 
+  // packing selects
+  // slot j takes the j-th valid byte; the selects are worked out from the keep pins, so that after the
+  // stage 3 register the table address is only a mux
+  logic [7:0][7:0] next_select;
+  logic [7:0] next_slot_valid;
+
+  always_comb begin
+    int count;
+    next_select = '0;
+    next_slot_valid = '0;
+    count = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (txt_valid && txt_keep[lane]) begin
+        next_select[count][lane] = 1'b1;
+        next_slot_valid[count] = 1'b1;
+        count = count + 1;
+      end
+    end
+  end
+
   // stage 3: class input register
   logic stage3_clk;
   logic [47:0] class_code;
   logic [7:0] lane_valid3;
+  logic [7:0][7:0] slot_select;
+  logic [7:0] slot_valid3;
   logic last3;
 
   pme_clock_gate u_stage3_gate (
@@ -111,27 +133,27 @@ module pme_tile #(
   always_ff @(posedge stage3_clk) begin
     if (rst) begin
       lane_valid3 <= '0;
+      slot_select <= '0;
+      slot_valid3 <= '0;
       last3 <= 1'b0;
     end else begin
       lane_valid3 <= txt_keep & {8{txt_valid}};
+      slot_select <= next_select;
+      slot_valid3 <= next_slot_valid;
       last3 <= txt_valid & txt_last;
     end
   end
 
-  // pack the valid bytes into the lowest slots
+  // valid bytes packed into the lowest slots
   logic [47:0] slot_code;
-  logic [7:0] slot_valid3;
 
   always_comb begin
-    int count;
-    slot_code = class_code;
-    slot_valid3 = '0;
-    count = 0;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (lane_valid3[lane]) begin
-        slot_code[6*count +: 6] = class_code[6*lane +: 6];
-        slot_valid3[count] = 1'b1;
-        count = count + 1;
+    slot_code = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (slot_select[slot][lane]) begin
+          slot_code[6*slot +: 6] = slot_code[6*slot +: 6] | class_code[6*lane +: 6];
+        end
       end
     end
   end

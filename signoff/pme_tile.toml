@@ -17,7 +17,7 @@ load_ff = 5
 [[timing.port]]
 name = "txt_*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
