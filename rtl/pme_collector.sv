@@ -27,6 +27,12 @@ module pme_collector (
   output logic [1:0]   scan_out
 );
 
+  logic         in_valid;
+  logic [7:0]   in_keep;
+  logic         in_last;
+  logic [255:0] in_found;
+  logic [767:0] in_lane;
+  logic         input_clk;
   logic         push;
   logic [3:0]   beat_bytes;
   logic [24:0]  byte_sum;
@@ -35,8 +41,10 @@ module pme_collector (
   logic         take_ready;
   logic         take;
   logic [11:0]  take_select;
-  logic [255:0] take_found;
+  logic [79:0]  take_count;
   logic         take_last;
+  logic [11:0]  found_select;
+  logic [255:0] found_data;
   logic [11:0]  read_select;
   logic [767:0] read_lane;
   logic [7:0]   read_keep;
@@ -56,13 +64,37 @@ module pme_collector (
   // scan chains are stitched in the layout
   assign scan_out = '0;
 
-  // byte count of the record at the spine
-  assign push = adv && hit_valid && ((|hit_found) || hit_last);
+  // input register
+  // Stage 8 sits up to 650 um away, so nothing but a register may follow the hit pins.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= adv && hit_valid;
+    end
+  end
+
+  pme_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (adv && hit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_keep <= hit_keep;
+    in_last <= hit_last;
+    in_found <= hit_found;
+    in_lane <= hit_lane;
+  end
+
+  // byte count of the record
+  assign push = in_valid && ((|in_found) || in_last);
 
   always_comb begin
     beat_bytes = '0;
     for (int lane = 0; lane < 8; lane++) begin
-      beat_bytes = beat_bytes + 4'(hit_keep[lane]);
+      beat_bytes = beat_bytes + 4'(in_keep[lane]);
     end
     byte_sum = {1'b0, record_bytes} + 25'(beat_bytes);
   end
@@ -70,8 +102,8 @@ module pme_collector (
   always_ff @(posedge clk) begin
     if (rst) begin
       record_bytes <= '0;
-    end else if (adv && hit_valid) begin
-      if (hit_last) begin
+    end else if (in_valid) begin
+      if (in_last) begin
         record_bytes <= '0;
       end else if (byte_sum[24]) begin
         record_bytes <= '1;
@@ -82,13 +114,14 @@ module pme_collector (
   end
 
   // advance look-ahead
-  // The top delays adv_early by two registers, so up to four beats can still
-  // arrive once this is decided. The queue keeps room for all of them.
+  // The top delays adv_early by two registers, so once this is decided a beat can
+  // still wait in the input register and four more can arrive. The queue keeps
+  // room for all of them.
   always_ff @(posedge clk) begin
     if (rst) begin
       adv_early <= 1'b0;
     end else begin
-      adv_early <= (5'(queue_count) + 5'(adv)) <= 5'd9;
+      adv_early <= (5'(queue_count) + 5'(push) + 5'(adv)) <= 5'd9;
     end
   end
 
@@ -98,16 +131,18 @@ module pme_collector (
     .rst           (rst),
     .scan_en       (scan_en),
     .push          (push),
-    .push_found    (hit_found),
-    .push_lane     (hit_lane),
-    .push_keep     (hit_keep),
-    .push_last     (hit_last),
+    .push_found    (in_found),
+    .push_lane     (in_lane),
+    .push_keep     (in_keep),
+    .push_last     (in_last),
     .push_base     (record_bytes),
     .take          (take),
     .take_ready    (take_ready),
     .take_select   (take_select),
-    .take_found    (take_found),
+    .take_count    (take_count),
     .take_last     (take_last),
+    .found_select  (found_select),
+    .found_data    (found_data),
     .read_select   (read_select),
     .read_lane     (read_lane),
     .read_keep     (read_keep),
@@ -146,9 +181,11 @@ module pme_collector (
     .scan_en       (scan_en),
     .take_ready    (take_ready),
     .take_select   (take_select),
-    .take_found    (take_found),
+    .take_count    (take_count),
     .take_last     (take_last),
     .take          (take),
+    .found_select  (found_select),
+    .found_data    (found_data),
     .read_select   (read_select),
     .read_lane     (read_lane),
     .read_keep     (read_keep),
@@ -204,7 +241,7 @@ module pme_collector (
     if (rst) begin
       idle <= 1'b1;
     end else begin
-      idle <= (queue_count == '0) && !form_busy && buffer_empty;
+      idle <= !in_valid && (queue_count == '0) && !form_busy && buffer_empty;
     end
   end
 

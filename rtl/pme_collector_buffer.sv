@@ -28,14 +28,23 @@ module pme_collector_buffer (
   logic        hv_flag [4][128];
   logic        available;
   logic        read_start;
-  logic        consume;
   logic        read_valid;
   logic [1:0]  read_bank;
   logic        read_hv;
+  logic [63:0] read_data;
   logic        read_last;
   logic [1:0]  hv_count;
   logic        next_hv;
+  logic        forward;
+  logic        pop;
+  logic        out_load;
+  logic        skid_load;
+  logic        skid_valid;
+  logic [63:0] skid_tdata;
+  logic        skid_tuser;
+  logic        skid_tlast;
   logic        out_clk;
+  logic        skid_clk;
 
   // room for a full window, counting words still in formation
   assign room = (reserved <= 10'd508);
@@ -76,9 +85,12 @@ module pme_collector_buffer (
   end
 
   // read side
+  // The SRAM output holds while ren_in is low, so it serves as a pipeline stage.
+  // A read starts only when the output and skid registers can take the word
+  // already there, which keeps m_axis_tready away from every SRAM pin.
   assign available = (write_pointer != read_pointer);
-  assign consume = read_valid && (!m_axis_tvalid || m_axis_tready);
-  assign read_start = available && (!read_valid || consume);
+  assign forward = read_valid && !(m_axis_tvalid && skid_valid);
+  assign read_start = available && (!read_valid || forward);
   assign next_hv = hv_flag[read_pointer[1:0]][read_pointer[8:2]];
 
   always_comb begin
@@ -100,9 +112,11 @@ module pme_collector_buffer (
       if (read_start) begin
         read_pointer <= read_pointer + 10'd1;
         read_valid <= 1'b1;
-        hv_count <= hv_count + 2'(next_hv);
-      end else if (consume) begin
+      end else if (forward) begin
         read_valid <= 1'b0;
+      end
+      if (forward && read_hv) begin
+        hv_count <= hv_count + 2'd1;
       end
     end
   end
@@ -111,20 +125,39 @@ module pme_collector_buffer (
     if (read_start) begin
       read_bank <= read_pointer[1:0];
       read_hv <= next_hv;
-      read_last <= next_hv && (hv_count == 2'd3);
     end
   end
 
-  // output register
+  assign read_data = bank_rdata[read_bank];
+  assign read_last = read_hv && (hv_count == 2'd3);
+
+  // output register and skid register
+  assign pop = m_axis_tvalid && m_axis_tready;
+  assign out_load = m_axis_tvalid ? (pop && (skid_valid || forward)) : forward;
+  assign skid_load = m_axis_tvalid && !skid_valid && !pop && forward;
+
   pme_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (consume),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    m_axis_tdata <= bank_rdata[read_bank];
+    m_axis_tdata <= skid_valid ? skid_tdata : read_data;
+  end
+
+  pme_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_tdata <= read_data;
+    skid_tuser <= read_hv;
+    skid_tlast <= read_last;
   end
 
   always_ff @(posedge clk) begin
@@ -132,12 +165,20 @@ module pme_collector_buffer (
       m_axis_tvalid <= 1'b0;
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
-    end else if (consume) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tuser <= read_hv;
-      m_axis_tlast <= read_last;
-    end else if (m_axis_tready) begin
-      m_axis_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_load) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tuser <= skid_valid ? skid_tuser : read_hv;
+        m_axis_tlast <= skid_valid ? skid_tlast : read_last;
+      end else if (pop) begin
+        m_axis_tvalid <= 1'b0;
+      end
+      if (skid_load) begin
+        skid_valid <= 1'b1;
+      end else if (pop) begin
+        skid_valid <= 1'b0;
+      end
     end
   end
 

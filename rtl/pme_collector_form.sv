@@ -4,9 +4,11 @@ module pme_collector_form (
   input  logic         scan_en,
   input  logic         take_ready,
   input  logic [11:0]  take_select,
-  input  logic [255:0] take_found,
+  input  logic [79:0]  take_count,
   input  logic         take_last,
   output logic         take,
+  output logic [11:0]  found_select,
+  input  logic [255:0] found_data,
   output logic [11:0]  read_select,
   input  logic [767:0] read_lane,
   input  logic [7:0]   read_keep,
@@ -25,17 +27,30 @@ module pme_collector_form (
   output logic         busy
 );
 
-  logic         rank_valid;
-  logic [11:0]  rank_select;
-  logic         rank_last;
-  logic [255:0] rank_found;
-  logic [4:0]   rank_count [16];
   logic [4:0]   group_count [16];
-  logic         rank_clk;
+  logic [5:0]   quad_offset [16];
+  logic [6:0]   quad_sum [4];
 
-  logic [8:0]   group_prefix [5][16];
-  logic [4:0]   bit_prefix [5][256];
+  logic         count_valid;
+  logic [11:0]  count_select;
+  logic         count_last;
+  logic [5:0]   count_offset [16];
+  logic [6:0]   count_quad [4];
+  logic         count_clk;
+  logic         count_move;
+
+  logic [7:0]   quad_before [4];
   logic [7:0]   group_before [16];
+
+  logic         prefix_valid;
+  logic [11:0]  prefix_select;
+  logic         prefix_last;
+  logic [255:0] prefix_found;
+  logic [7:0]   prefix_before [16];
+  logic [8:0]   prefix_total;
+  logic         prefix_clk;
+
+  logic [4:0]   bit_prefix [5][256];
   logic [4:0]   bit_rank [256];
   logic [2:0]   next_window [256];
   logic [1:0]   next_slot [256];
@@ -47,92 +62,137 @@ module pme_collector_form (
   logic [8:0]   window_total;
   logic [5:0]   window_index;
   logic [5:0]   window_base [16];
+  logic [4:0]   window_step [16];
   logic [2:0]   bit_window [256];
   logic [1:0]   bit_slot [256];
   logic         window_clk;
 
-  logic [6:0]   group_distance [16];
-  logic [7:0]   group_select [16];
   logic [255:0] in_window;
   logic [3:0]   slot_valid;
-  logic [7:0]   slot_literal [4];
-  logic [2:0]   slot_lane [4];
   logic         final_window;
   logic         emit;
   logic         emit_events;
   logic         emit_hv;
   logic         window_done;
   logic         window_load;
+  logic [7:0]   chunk_hit [4];
+  logic [4:0]   chunk_low [4][8];
+  logic [2:0]   chunk_lane [4][8];
+  logic [2:0]   lane_ahead [8];
+
+  logic         pick_valid;
+  logic         pick_hv;
+  logic [3:0]   pick_slots;
+  logic [7:0]   pick_hit [4];
+  logic [4:0]   pick_low [4][8];
+  logic [2:0]   pick_lane [4][8];
+  logic [2:0]   pick_ahead [8];
+  logic [23:0]  pick_base;
+  logic [31:0]  pick_record;
+  logic         pick_clk;
+
+  logic [7:0]   slot_literal [4];
+  logic [2:0]   slot_ahead [4];
 
   logic [255:0] hitvec;
-  logic         hitvec_clear;
+  logic [255:0] hitvec_hold;
+  logic         hold_clk;
 
   logic         event_valid;
   logic         event_hv;
   logic [3:0]   event_slots;
   logic [7:0]   event_literal [4];
-  logic [2:0]   event_lane [4];
-  logic [7:0]   event_keep;
+  logic [2:0]   event_ahead [4];
   logic [23:0]  event_base;
   logic [31:0]  event_record;
   logic         event_clk;
 
-  // rank stage
+  // count stage: group counts of the queue head, summed within each quad of groups
   always_comb begin
     for (int group = 0; group < 16; group++) begin
-      group_count[group] = '0;
-      for (int bit_index = 0; bit_index < 16; bit_index++) begin
-        group_count[group] = group_count[group] + 5'(take_found[16 * group + bit_index]);
-      end
+      group_count[group] = take_count[5 * group +: 5];
+    end
+    for (int quad = 0; quad < 4; quad++) begin
+      quad_offset[4 * quad] = '0;
+      quad_offset[4 * quad + 1] = 6'(group_count[4 * quad]);
+      quad_offset[4 * quad + 2] = 6'(group_count[4 * quad]) + 6'(group_count[4 * quad + 1]);
+      quad_offset[4 * quad + 3] = (6'(group_count[4 * quad]) + 6'(group_count[4 * quad + 1]))
+        + 6'(group_count[4 * quad + 2]);
+      quad_sum[quad] = (7'(group_count[4 * quad]) + 7'(group_count[4 * quad + 1]))
+        + (7'(group_count[4 * quad + 2]) + 7'(group_count[4 * quad + 3]));
     end
   end
 
-  assign take = take_ready && (!rank_valid || window_load);
+  assign take = take_ready && (!count_valid || count_move);
+  assign count_move = count_valid && (!prefix_valid || window_load);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rank_valid <= 1'b0;
+      count_valid <= 1'b0;
     end else if (take) begin
-      rank_valid <= 1'b1;
-    end else if (window_load) begin
-      rank_valid <= 1'b0;
+      count_valid <= 1'b1;
+    end else if (count_move) begin
+      count_valid <= 1'b0;
     end
   end
 
-  pme_clock_gate u_rank_gate (
+  pme_clock_gate u_count_gate (
     .clk         (clk),
     .enable      (take),
     .test_enable (scan_en),
-    .gated_clk   (rank_clk)
+    .gated_clk   (count_clk)
   );
 
-  always_ff @(posedge rank_clk) begin
-    rank_select <= take_select;
-    rank_last <= take_last;
-    rank_found <= take_found;
-    rank_count <= group_count;
+  always_ff @(posedge count_clk) begin
+    count_select <= take_select;
+    count_last <= take_last;
+    count_offset <= quad_offset;
+    count_quad <= quad_sum;
   end
 
-  // prefix counts over groups and within each group
+  // prefix stage: hits ahead of each group, and the hits themselves from the queue
+  assign found_select = count_select;
+
   always_comb begin
+    quad_before[0] = '0;
+    quad_before[1] = 8'(count_quad[0]);
+    quad_before[2] = 8'(count_quad[0]) + 8'(count_quad[1]);
+    quad_before[3] = (8'(count_quad[0]) + 8'(count_quad[1])) + 8'(count_quad[2]);
     for (int group = 0; group < 16; group++) begin
-      group_prefix[0][group] = 9'(rank_count[group]);
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int group = 0; group < 16; group++) begin
-        if (((group >> level) & 1) != 0) begin
-          group_prefix[level + 1][group] = group_prefix[level][group]
-            + group_prefix[level][(group & ~((2 << level) - 1)) + (1 << level) - 1];
-        end else begin
-          group_prefix[level + 1][group] = group_prefix[level][group];
-        end
-      end
+      group_before[group] = quad_before[group / 4] + 8'(count_offset[group]);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefix_valid <= 1'b0;
+    end else if (count_move) begin
+      prefix_valid <= 1'b1;
+    end else if (window_load) begin
+      prefix_valid <= 1'b0;
+    end
+  end
+
+  pme_clock_gate u_prefix_gate (
+    .clk         (clk),
+    .enable      (count_move),
+    .test_enable (scan_en),
+    .gated_clk   (prefix_clk)
+  );
+
+  always_ff @(posedge prefix_clk) begin
+    prefix_select <= count_select;
+    prefix_last <= count_last;
+    prefix_found <= found_data;
+    prefix_before <= group_before;
+    prefix_total <= (9'(count_quad[0]) + 9'(count_quad[1])) + (9'(count_quad[2]) + 9'(count_quad[3]));
+  end
+
+  // rank of each hit within its group, then window and slot
+  // Window 7 marks a literal without a hit, since steps stop at 4.
   always_comb begin
     for (int bit_index = 0; bit_index < 256; bit_index++) begin
-      bit_prefix[0][bit_index] = 5'(rank_found[bit_index]);
+      bit_prefix[0][bit_index] = 5'(prefix_found[bit_index]);
     end
     for (int level = 0; level < 4; level++) begin
       for (int bit_index = 0; bit_index < 256; bit_index++) begin
@@ -144,62 +204,31 @@ module pme_collector_form (
         end
       end
     end
-  end
-
-  // window and slot of each hit
-  // Window 7 marks a literal without a hit, since steps stop at 4.
-  always_comb begin
-    group_before[0] = '0;
-    for (int group = 1; group < 16; group++) begin
-      group_before[group] = group_prefix[4][group - 1][7:0];
-    end
     for (int bit_index = 0; bit_index < 256; bit_index++) begin
       if ((bit_index % 16) == 0) begin
-        bit_rank[bit_index] = 5'(group_before[bit_index / 16][1:0]);
+        bit_rank[bit_index] = 5'(prefix_before[bit_index / 16][1:0]);
       end else begin
-        bit_rank[bit_index] = 5'(bit_prefix[4][bit_index - 1][3:0]) + 5'(group_before[bit_index / 16][1:0]);
+        bit_rank[bit_index] = 5'(bit_prefix[4][bit_index - 1][3:0]) + 5'(prefix_before[bit_index / 16][1:0]);
       end
-      next_window[bit_index] = rank_found[bit_index] ? bit_rank[bit_index][4:2] : 3'd7;
+      next_window[bit_index] = prefix_found[bit_index] ? bit_rank[bit_index][4:2] : 3'd7;
       next_slot[bit_index] = bit_rank[bit_index][1:0];
     end
   end
 
   // window stage
-  always_comb begin
-    for (int group = 0; group < 16; group++) begin
-      group_distance[group] = {1'b0, window_index} - {1'b0, window_base[group]};
-      for (int step = 0; step < 8; step++) begin
-        group_select[group][step] = (step < 5) && (group_distance[group] == 7'(step));
-      end
-    end
-    for (int bit_index = 0; bit_index < 256; bit_index++) begin
-      in_window[bit_index] = group_select[bit_index / 16][bit_window[bit_index]];
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      slot_valid[slot] = {1'b0, window_index, 2'(slot)} < window_total;
-      slot_literal[slot] = '0;
-      slot_lane[slot] = '0;
-      for (int bit_index = 0; bit_index < 256; bit_index++) begin
-        if (in_window[bit_index] && (bit_slot[bit_index] == 2'(slot))) begin
-          slot_literal[slot] = slot_literal[slot] | 8'(bit_index);
-          slot_lane[slot] = slot_lane[slot] | read_lane[3 * bit_index +: 3];
-        end
-      end
-    end
-  end
-
+  assign slot_valid[0] = {1'b0, window_index, 2'd0} < window_total;
+  assign slot_valid[1] = {1'b0, window_index, 2'd1} < window_total;
+  assign slot_valid[2] = {1'b0, window_index, 2'd2} < window_total;
+  assign slot_valid[3] = {1'b0, window_index, 2'd3} < window_total;
   assign final_window = ({1'b0, window_index, 2'b11} + 9'd1) >= window_total;
   assign emit = window_valid && room;
   assign emit_events = emit && !window_hv;
   assign emit_hv = emit && window_hv;
   assign window_done = emit_hv || (emit_events && final_window && !window_last);
 
-  // A beat never loads in the cycle that emits hit-vector words, because the
-  // event stage reads those words from hitvec one cycle later.
-  assign window_load = rank_valid && (!window_valid || (emit_events && final_window && !window_last));
+  // A beat never loads in the cycle that emits hit-vector words, so hitvec
+  // is either cleared or added to in one cycle, never both.
+  assign window_load = prefix_valid && (!window_valid || (emit_events && final_window && !window_last));
 
   assign release_entry = window_done;
   assign read_select = window_select;
@@ -222,7 +251,7 @@ module pme_collector_form (
       window_index <= '0;
     end else if (window_load) begin
       window_valid <= 1'b1;
-      window_hv <= (group_prefix[4][15] == '0);
+      window_hv <= (prefix_total == '0);
       window_index <= '0;
     end else begin
       if (window_done) begin
@@ -237,6 +266,19 @@ module pme_collector_form (
     end
   end
 
+  // one-hot distance from each group's first window to the current one
+  always_ff @(posedge clk) begin
+    if (window_load) begin
+      for (int group = 0; group < 16; group++) begin
+        window_step[group] <= {4'd0, prefix_before[group][7:2] == '0};
+      end
+    end else if (emit_events) begin
+      for (int group = 0; group < 16; group++) begin
+        window_step[group] <= {window_step[group][3:0], (window_index + 6'd1) == window_base[group]};
+      end
+    end
+  end
+
   pme_clock_gate u_window_gate (
     .clk         (clk),
     .enable      (window_load),
@@ -245,27 +287,66 @@ module pme_collector_form (
   );
 
   always_ff @(posedge window_clk) begin
-    window_select <= rank_select;
-    window_last <= rank_last;
-    window_total <= group_prefix[4][15];
+    window_select <= prefix_select;
+    window_last <= prefix_last;
+    window_total <= prefix_total;
     for (int group = 0; group < 16; group++) begin
-      window_base[group] <= group_before[group][7:2];
+      window_base[group] <= prefix_before[group][7:2];
     end
     bit_window <= next_window;
     bit_slot <= next_slot;
   end
 
-  // hit vector of the record in formation
-  assign hitvec_clear = event_valid && event_hv;
+  // hits of the window, encoded per chunk of 32 literals
+  always_comb begin
+    for (int bit_index = 0; bit_index < 256; bit_index++) begin
+      in_window[bit_index] = (bit_window[bit_index] < 3'd5)
+        && window_step[bit_index / 16][bit_window[bit_index]];
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int chunk = 0; chunk < 8; chunk++) begin
+        chunk_hit[slot][chunk] = 1'b0;
+        chunk_low[slot][chunk] = '0;
+        chunk_lane[slot][chunk] = '0;
+        for (int offset = 0; offset < 32; offset++) begin
+          if (in_window[32 * chunk + offset] && (bit_slot[32 * chunk + offset] == 2'(slot))) begin
+            chunk_hit[slot][chunk] = 1'b1;
+            chunk_low[slot][chunk] = chunk_low[slot][chunk] | 5'(offset);
+            chunk_lane[slot][chunk] = chunk_lane[slot][chunk] | read_lane[3 * (32 * chunk + offset) +: 3];
+          end
+        end
+      end
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [7:0] below;
+      below = read_keep & ((8'd1 << lane) - 8'd1);
+      lane_ahead[lane] = '0;
+      for (int index = 0; index < 8; index++) begin
+        lane_ahead[lane] = lane_ahead[lane] + 3'(below[index]);
+      end
+    end
+  end
 
+  // hit vector of the record in formation, and a copy for the words on their way to the buffer
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       hitvec <= '0;
     end else if (window_load) begin
-      hitvec <= (hitvec_clear ? '0 : hitvec) | rank_found;
-    end else if (hitvec_clear) begin
+      hitvec <= hitvec | prefix_found;
+    end else if (emit_hv) begin
       hitvec <= '0;
     end
+  end
+
+  pme_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (emit_hv),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hitvec_hold <= hitvec;
   end
 
   always_ff @(posedge clk) begin
@@ -278,48 +359,84 @@ module pme_collector_form (
     end
   end
 
+  // pick stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= emit;
+    end
+  end
+
+  pme_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_hv <= window_hv;
+    pick_slots <= window_hv ? 4'b1111 : slot_valid;
+    pick_hit <= chunk_hit;
+    pick_low <= chunk_low;
+    pick_lane <= chunk_lane;
+    pick_ahead <= lane_ahead;
+    pick_base <= read_base;
+    pick_record <= record;
+  end
+
+  // literal and lane of each slot
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [2:0] lane;
+      slot_literal[slot] = '0;
+      lane = '0;
+      for (int chunk = 0; chunk < 8; chunk++) begin
+        if (pick_hit[slot][chunk]) begin
+          slot_literal[slot][7:5] = slot_literal[slot][7:5] | 3'(chunk);
+        end
+        slot_literal[slot][4:0] = slot_literal[slot][4:0] | pick_low[slot][chunk];
+        lane = lane | pick_lane[slot][chunk];
+      end
+      slot_ahead[slot] = pick_ahead[lane];
+    end
+  end
+
   // event stage
   always_ff @(posedge clk) begin
     if (rst) begin
       event_valid <= 1'b0;
     end else begin
-      event_valid <= emit;
+      event_valid <= pick_valid;
     end
   end
 
   pme_clock_gate u_event_gate (
     .clk         (clk),
-    .enable      (emit),
+    .enable      (pick_valid),
     .test_enable (scan_en),
     .gated_clk   (event_clk)
   );
 
   always_ff @(posedge event_clk) begin
-    event_hv <= window_hv;
-    event_slots <= window_hv ? 4'b1111 : slot_valid;
+    event_hv <= pick_hv;
+    event_slots <= pick_slots;
     event_literal <= slot_literal;
-    event_lane <= slot_lane;
-    event_keep <= read_keep;
-    event_base <= read_base;
-    event_record <= record;
+    event_ahead <= slot_ahead;
+    event_base <= pick_base;
+    event_record <= pick_record;
   end
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      logic [7:0]  below;
-      logic [3:0]  ahead;
       logic [24:0] offset;
-      below = event_keep & ((8'd1 << event_lane[slot]) - 8'd1);
-      ahead = '0;
-      for (int lane = 0; lane < 8; lane++) begin
-        ahead = ahead + 4'(below[lane]);
-      end
-      offset = {1'b0, event_base} + 25'(ahead);
+      offset = {1'b0, event_base} + 25'(event_ahead[slot]);
       if (offset[24]) begin
         offset = {1'b0, {24{1'b1}}};
       end
       if (event_hv) begin
-        write_data[64 * slot +: 64] = hitvec[64 * slot +: 64];
+        write_data[64 * slot +: 64] = hitvec_hold[64 * slot +: 64];
       end else begin
         write_data[64 * slot +: 64] = {event_literal[slot], event_record, offset[23:0]};
       end
@@ -329,6 +446,6 @@ module pme_collector_form (
   assign write_valid = event_valid;
   assign write_slots = event_slots;
   assign write_hv = event_hv;
-  assign busy = rank_valid || window_valid || event_valid;
+  assign busy = count_valid || prefix_valid || window_valid || pick_valid || event_valid;
 
 endmodule

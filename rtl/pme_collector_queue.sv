@@ -11,8 +11,10 @@ module pme_collector_queue (
   input  logic         take,
   output logic         take_ready,
   output logic [11:0]  take_select,
-  output logic [255:0] take_found,
+  output logic [79:0]  take_count,
   output logic         take_last,
+  input  logic [11:0]  found_select,
+  output logic [255:0] found_data,
   input  logic [11:0]  read_select,
   output logic [767:0] read_lane,
   output logic [7:0]   read_keep,
@@ -23,8 +25,10 @@ module pme_collector_queue (
 
   localparam int ENTRIES = 12;
 
-  logic [255:0] take_found_term [ENTRIES];
+  logic [79:0]  push_count;
+  logic [79:0]  take_count_term [ENTRIES];
   logic         take_last_term [ENTRIES];
+  logic [255:0] found_term [ENTRIES];
   logic [767:0] read_lane_term [ENTRIES];
   logic [7:0]   read_keep_term [ENTRIES];
   logic [23:0]  read_base_term [ENTRIES];
@@ -53,9 +57,30 @@ module pme_collector_queue (
 
   assign take_ready = (waiting != '0);
 
+  // hits in each group of 16 literals, counted on the way in
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      logic [4:0] partial [5][16];
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        partial[0][bit_index] = 5'(push_found[16 * group + bit_index]);
+      end
+      for (int level = 0; level < 4; level++) begin
+        for (int index = 0; index < 16; index++) begin
+          if (index < (8 >> level)) begin
+            partial[level + 1][index] = partial[level][2 * index] + partial[level][2 * index + 1];
+          end else begin
+            partial[level + 1][index] = '0;
+          end
+        end
+      end
+      push_count[5 * group +: 5] = partial[4][0];
+    end
+  end
+
   // entry storage
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic [255:0] found;
+    logic [79:0]  group_count;
     logic [767:0] lane;
     logic [7:0]   keep;
     logic         last;
@@ -70,14 +95,16 @@ module pme_collector_queue (
 
     always_ff @(posedge entry_clk[entry]) begin
       found <= push_found;
+      group_count <= push_count;
       lane <= push_lane;
       keep <= push_keep;
       last <= push_last;
       base <= push_base;
     end
 
-    assign take_found_term[entry] = take_select[entry] ? found : '0;
+    assign take_count_term[entry] = take_select[entry] ? group_count : '0;
     assign take_last_term[entry] = take_select[entry] && last;
+    assign found_term[entry] = found_select[entry] ? found : '0;
     assign read_lane_term[entry] = read_select[entry] ? lane : '0;
     assign read_keep_term[entry] = read_select[entry] ? keep : '0;
     assign read_base_term[entry] = read_select[entry] ? base : '0;
@@ -85,14 +112,16 @@ module pme_collector_queue (
 
   // read ports
   always_comb begin
-    take_found = '0;
+    take_count = '0;
     take_last = 1'b0;
+    found_data = '0;
     read_lane = '0;
     read_keep = '0;
     read_base = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      take_found = take_found | take_found_term[entry];
+      take_count = take_count | take_count_term[entry];
       take_last = take_last | take_last_term[entry];
+      found_data = found_data | found_term[entry];
       read_lane = read_lane | read_lane_term[entry];
       read_keep = read_keep | read_keep_term[entry];
       read_base = read_base | read_base_term[entry];

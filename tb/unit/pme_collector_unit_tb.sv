@@ -196,6 +196,31 @@ module pme_collector_unit_tb;
     end
   end
 
+  // the top's stopped detection: the collector's idle through one spine register,
+  // with each beat held busy for four cycles after it leaves stage 8
+  // This runs on the falling edge, half a cycle after the values it samples settle,
+  // so that the queues of the source and the model can be read without a race.
+  logic       spine_empty;
+  logic [3:0] spine_recent;
+  logic [2:0] empty_history;
+
+  always @(negedge clk) begin
+    if (rst) begin
+      spine_empty <= 1'b1;
+      spine_recent <= '0;
+      empty_history <= '0;
+    end else begin
+      if ((&empty_history) && (expected.size() != 0 || m_axis_tvalid)) begin
+        $display("ERROR stopped with %0d words still to leave", expected.size());
+        errors++;
+      end
+      spine_empty <= idle;
+      spine_recent <= {spine_recent[2:0], hit_valid};
+      empty_history <= {empty_history[1:0],
+                        (source.size() == 0) && !hit_valid && (spine_recent == '0) && spine_empty};
+    end
+  end
+
   // configuration reads return data two cycles after the request
   logic read_issued;
 
@@ -343,6 +368,10 @@ module pme_collector_unit_tb;
     source.push_back(beat);
     drain(200);
     $display("cycles from the spine to m_axis: %0d", (first_event_time - push_time) / 10);
+    if ((first_event_time - push_time) / 10 > 11) begin
+      $display("ERROR first event later than 11 cycles after the spine");
+      errors++;
+    end
 
     // every literal in one beat
     beat = make_beat(8'hFF, 1'b1, 0);
