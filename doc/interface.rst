@@ -152,6 +152,6 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Each may be asserted alone, at any time, for at least one period of its own clock. Both are synchronised inside the engine.
 
-From the third rising edge of ``clk`` after ``rst_n`` falls until the core leaves reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0; a beat accepted in the two cycles before is lost with the rest. While the core is in reset, buffered events are lost, and the ring station refuses every request for this engine. The station sees the core reset from its first ``ring_clk`` edge after ``rst_n`` falls. The queue between the domains is cleared only while both sides hold it in reset, so no half-cleared state remains. Reads that were taken and not yet answered are answered with a refused response. The core leaves reset a few ring cycles after ``rst_n`` rises, once the handshake is complete; ``s_axis_tready`` may then rise, with ``run`` set again over the ring, and the station takes requests again. Registers return to their reset values, so ``run`` is clear after a core reset.
+From the fourth rising edge of ``clk`` after ``rst_n`` falls until the core leaves reset, ``s_axis_tready`` and ``m_axis_tvalid`` are 0; a beat accepted in the three cycles before is lost with the rest. While the core is in reset, buffered events are lost, and the ring station refuses every request for this engine. The station sees the core reset from its first ``ring_clk`` edge after ``rst_n`` falls. The queue between the domains is cleared only while both sides hold it in reset, so no half-cleared state remains. Reads that were taken and not yet answered are answered with a refused response. The core leaves reset a few ring cycles after ``rst_n`` rises, once the handshake is complete; ``s_axis_tready`` may then rise, with ``run`` set again over the ring, and the station takes requests again. Registers return to their reset values, so ``run`` is clear after a core reset.
 
 While the ring is in reset, the core keeps running, frames queued but not yet carried out are lost, and ``ring_out_valid`` is 0 from the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls. After ``ring_rst_n`` rises, the station takes frames from its first cycle once the handshake with the core side is complete, a few ring cycles later; until then it refuses them.

@@ -56,12 +56,19 @@ module pme_engine (
   logic [3:0] rst_tile;
   logic rst_collector;
 
+  // two stages, so the last register can stand beside its partition's pin, 350 um from the synchroniser
+  logic rst_middle;
+
   always_ff @(posedge clk) begin
-    rst_front <= core_in_reset;
-    rst_spine <= core_in_reset;
-    rst_control <= core_in_reset;
-    rst_tile <= {4{core_in_reset}};
-    rst_collector <= core_in_reset;
+    rst_middle <= core_in_reset;
+  end
+
+  always_ff @(posedge clk) begin
+    rst_front <= rst_middle;
+    rst_spine <= rst_middle;
+    rst_control <= rst_middle;
+    rst_tile <= {4{rst_middle}};
+    rst_collector <= rst_middle;
   end
 
   // ring station and the queue into the core

@@ -107,12 +107,12 @@ module pme_engine_unit_tb;
     end
   end
 
-  // ports that must be quiet from the third clk edge after rst_n falls
+  // ports that must be quiet from the fourth clk edge after rst_n falls
   int core_reset_edges;
 
   always @(posedge clk) begin
     core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
-    if ($time > CLK_PERIOD && !rst_n && core_reset_edges >= 3 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+    if ($time > CLK_PERIOD && !rst_n && core_reset_edges >= 4 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
       $error("text ports active during core reset at %0t", $time);
       errors++;
     end
