@@ -10,7 +10,7 @@ gds = "build/pme_tile/6_final.gds"
 [[timing.port]]
 name = "cls_code*"
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.15, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -77,3 +77,9 @@ sdc = ["constraints/pme_tile.shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; functional operation holds scan_en at 0"
