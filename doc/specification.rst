@@ -17,7 +17,7 @@ core clock                1.11 GHz (900 ps) at SS, 0.63 V, 100 C
 text rate                 8 bytes a cycle, 8.89 GB/s
 sustained text rate       at least 8.8 GB/s with the sink always ready
 literals                  256 in all, up to 64 a tile in 512 pattern positions
-first event of a beat     about 13 cycles after acceptance, at most 19
+first event of a beat     18 cycles after acceptance, at most 19
 event buffer              512 words
 ========================  ==================================================================
 
@@ -53,24 +53,27 @@ stage         level       register
 ============  ==========  ===================================================================
 1             top         input register (``s_axis_tdata``, ``tkeep``, ``tlast``, beat valid)
 2             top         class SRAM read, one 256x32 per lane, address = byte, and beat metadata
-3             tile        class input register (8 lanes x 6 bits) and metadata
-4             tile        table SRAM read, two 64x256 per lane, address = class
+3             tile        class input register (8 lanes x 6 bits), packing selects and metadata
+4             tile        table SRAM read, two 64x256 per slot, address = class of the slot's byte
 5             tile        mask registers (4,096 table outputs)
 6             tile        state vector (512 bits) and hit-lane registers
 7             tile        hit output register (``hit_found``, ``hit_lane``)
 8             top         spine register, 1,024 hit bits and beat metadata
-9             collector   hit queue
-10            collector   hit ranking, the four lowest hits of the queue's head
-11            collector   event formation and event buffer write
-12            collector   event buffer read
-13            collector   output register (``m_axis_``)
+9             collector   hit input register
+10            collector   hit queue
+11 to 15      collector   event formation: group counts, prefix counts, window, pick, event words
+16            collector   event buffer write
+17            collector   event buffer read
+18            collector   output register (``m_axis_``) with a skid register behind it
 ============  ==========  ===================================================================
+
+Each tile packs the valid bytes of a beat into the lowest of its eight slots before the table read, so slot j reads the table row of the beat's j-th valid byte. The eight lane tables hold the same contents, so the packing changes nothing seen at the ports. The recursion then runs eight steps with no null-lane bypass, and stage 7 maps the lowest hitting slot back to its byte lane. The packing selects are worked out from the keep bits at the tile's pins and registered with the class codes, so only a multiplexer stands before the table address.
 
 Stages 1 to 8 move in lock step on ``adv``. The registers of these stages sit behind clock gates enabled by ``adv``, and the ``ce_in`` of each class and table SRAM is driven by ``adv`` (or by a table write). An SRAM therefore reads only when the pipeline advances and holds ``rd_out`` otherwise. The mask registers end the long wires from the sixteen table macros at flip-flops, and the recursion in stage 6 reads only local registers, which lets it close in one cycle. Work may move between stages 5, 6 and 7 if placement favours it, as long as a tile keeps five registers from ``cls_code`` to ``hit_found``.
 
 The collector computes ``adv`` two cycles ahead as ``adv_early``. The top registers it once at the middle of the spine and once more beside each partition and the front end, where it drives the clock gates. No leg is then longer than about 350 um. ``s_axis_tready`` is the front end's copy of ``adv`` while ``run`` is set and the core is out of reset.
 
-The collector may add stages inside formation if timing needs them, provided the first event still leaves within 19 cycles.
+Formation takes five stages, because finding the four lowest of 256 hits missed the period by about 200 ps in fewer. The first event then leaves 18 cycles after its beat is accepted, against the limit of 19, as the testbench's workload run measures.
 
 Memories
 --------
@@ -103,11 +106,11 @@ The collector takes the stage 8 hit bits (``hit_found`` and ``hit_lane``, litera
 
 The hit queue holds 12 beats. The collector lowers ``adv_early`` as soon as the free entries no longer cover the beats that the two-cycle look-ahead may still release, and a beat never arrives at a full queue. Eight adjacent beats with 16 hits each leave at most seven beats queued, and such a burst does not stall the text.
 
-Event formation takes the four lowest-numbered remaining hits of the queue's head in each cycle and writes them as events n to n+3, event n into bank n mod 4. Any four consecutive events fall into different banks and are written in one cycle. A beat with h hits takes ceil(h/4) cycles. At a record end the four hit-vector words are written behind the record's events in one more cycle, literals 0 to 63 first. A flag bit kept with each buffer entry tells an event from a hit-vector word, and a second marks the record's last word. Formation waits while the buffer lacks room for four words. The banks are read in turn into the output register, which holds its word until ``m_axis_tready`` takes it.
+Event formation takes the four lowest-numbered remaining hits of the queue's head in each cycle and writes them as events n to n+3, event n into bank n mod 4. Any four consecutive events fall into different banks and are written in one cycle. A beat with h hits takes ceil(h/4) cycles. At a record end the four hit-vector words are written behind the record's events in one more cycle, literals 0 to 63 first. A flag bit kept with each buffer entry tells an event from a hit-vector word, and the last word of a record is found by counting hit-vector words on the read side. Formation waits while the buffer lacks room for four words. The banks are read in turn into the output register, which holds its word until ``m_axis_tready`` takes it.
 
 The event format, the hit-vector words and the output order are given in Kimberlite-PME interface, section Event output.
 
-The hit vector is cleared once its words are formed, and on ``cfg_flush``. The record number and the byte count are kept on ``cfg_flush``. The record number is 0 after reset and is loaded by a write to ``RECORD`` (offset 0x00 of the collector's window). It wraps from 2^32-1 to 0. ``idle`` is high when the queue, formation, the buffer and the output register are all empty.
+The hit vector is cleared once its words are formed, and on ``cfg_flush``. The record number and the byte count are kept on ``cfg_flush``. The record number is 0 after reset and is loaded by a write to ``RECORD`` (offset 0x00 of the collector's window). It wraps from 2^32-1 to 0. ``idle`` is a register, high when the input register, the queue, formation, the buffer and the output register are all empty.
 
 Control
 -------
@@ -214,7 +217,7 @@ port               direction  width  meaning
 ``cfg_wdata``      in         32     write data
 ``cfg_flush``      in         1      one-cycle pulse, clears the current record's hit vector
 ``cfg_rdata``      out        32     registered read data, valid the cycle after a read
-``idle``           out        1      queue, formation, buffer and output register empty
+``idle``           out        1      registered; input register, queue, formation, buffer and output register empty
 ``m_axis_tdata``   out        64     event or hit-vector word
 ``m_axis_tuser``   out        1      0 for an event, 1 for a hit-vector word
 ``m_axis_tlast``   out        1      last hit-vector word of a record
