@@ -148,3 +148,4 @@ ci:
 
 .PHONY: help flow ci FORCE $(STAGES)
 include scripts/checks.mk
+include tools/equiv.mk
