@@ -154,34 +154,62 @@ set text_pins [ports_of $port_names {s_axis_tvalid s_axis_tready s_axis_tlast s_
 set start [expr {$spine_middle + [llength $text_pins] * $pin_pitch / 2}]
 place_row $text_pins west $start -$pin_pitch $pin_layers_horizontal
 
-# scan ports by the partition that each chain enters or leaves
-# a tile's chains come out at the die edge in the channel east of it, the collector's beside its m_axis pins
+# scan ports
+# each partition chain leaves right beside its pin, so the port buffer and the pin share a few microns of wire,
+# and the top's own chains are placed further down, by their clocks in the settings
+set partition_scan {}
 set own_scan {}
-set tile_scan {}
-set collector_scan {}
 foreach name [ports_of $port_names {scan_in scan_out}] {
-  set owner ""
+  set pin ""
   set net [[$block findBTerm $name] getNet]
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
-      set master_name [[[$iterm getInst] getMaster] getName]
-      if {$master_name eq $tile_master || $master_name eq $collector_master} {
-        set owner [$iterm getInst]
+      if {[[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] ne $class_master} {
+        set pin $iterm
       }
     }
   }
-  if {$owner eq ""} {
+  if {$pin eq ""} {
     lappend own_scan $name
-  } elseif {[[$owner getMaster] getName] eq $collector_master} {
-    lappend collector_scan $name
   } else {
-    dict lappend tile_scan [$owner getName] $name
+    dict set partition_scan $name $pin
   }
 }
-place_row [concat [ports_of $port_names rst_n] $own_scan] west [expr {$start + 4 * $pin_pitch}] $pin_pitch $pin_layers_horizontal
 
-# events and the collector's chains on the east edge, each at the height of the collector pin it joins
-foreach name [concat [ports_of $port_names {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser m_axis_tdata}] $collector_scan] {
+# the port goes to the die edge that faces the partition edge holding the pin
+set port_windows {north {} south {} east {} west {}}
+dict for {name iterm} $partition_scan {
+  set box [$iterm getBBox]
+  set outline [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set edge [lindex [lsort -integer -index 1 [list \
+    [list north [expr {[$outline yMax] - [$box yMax]}]] [list south [expr {[$box yMin] - [$outline yMin]}]] \
+    [list east [expr {[$outline xMax] - [$box xMax]}]] [list west [expr {[$box xMin] - [$outline xMin]}]]]] 0 0]
+  set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set layer [[$shape getTechLayer] getName]
+  switch $edge {
+    north - south {
+      if {$layer ni $pin_layers_vertical} {
+        set layer [lindex $pin_layers_vertical 0]
+      }
+      set location [list $x [expr {$edge eq "north" ? $die_height : 0}]]
+      dict lappend port_windows $edge $x
+    }
+    east - west {
+      if {$layer ni $pin_layers_horizontal} {
+        set layer [lindex $pin_layers_horizontal 0]
+      }
+      set location [list [expr {$edge eq "east" ? $die_width : 0}] $y]
+      dict lappend port_windows $edge $y
+    }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
+puts "partition scan ports: [dict size $partition_scan], own: [llength $own_scan]"
+
+# events on the east edge, each at the height of the collector pin it joins
+foreach name [ports_of $port_names {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser m_axis_tdata}] {
   set pin ""
   foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
     if {[$iterm getInst] eq $collector} {
@@ -195,6 +223,7 @@ foreach name [concat [ports_of $port_names {m_axis_tvalid m_axis_tready m_axis_t
   set y [expr {$collector_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set layer [[lindex [[lindex [$pin getMPins] 0] getGeometry] 0] getTechLayer]
   place_pin -pin_name $name -layer [$layer getName] -location [list $die_width $y] -force_to_die_boundary
+  dict lappend port_windows east $y
 }
 
 # ring over the front end, in from the north and out to the south, with its clock and reset beside the inputs
@@ -210,34 +239,119 @@ set clock_x [expr {$west_x + $tile_width + $channel_width / 2}]
 place_pin -pin_name clk -layer [lindex $pin_layers_vertical 0] -location [list $clock_x $die_height] -force_to_die_boundary
 place_row [ports_of $port_names scan_en] north [expr {$clock_x + 2 * $pin_pitch}] $pin_pitch $pin_layers_vertical
 
+# the top's own chains
+# the stitcher starts each chain at the flop nearest its scan_in and ends it at the flop nearest its scan_out, so
+# the clk chains run west to east along the spine, from the west edge to the channel at mid-die and from there
+# to the channel west of the collector, and the ring_clk chain runs from the north end of the front end to the south
 set east_channel_x [expr {($east_x + $tile_width + $collector_x) / 2}]
-dict for {tile names} $tile_scan {
-  set inst [$block findInst $tile]
-  set x [expr {[lindex [$inst getLocation] 0] < ($west_x + 1) * $dbu ? $clock_x + 4 * $pin_pitch : $east_channel_x}]
-  set edge [expr {[$inst getOrient] eq "MX" ? "south" : "north"}]
-  place_row $names $edge $x $pin_pitch $pin_layers_vertical
+set clk_chains [dict get $scan_chains clk]
+set ring_chains [dict get $scan_chains ring_clk]
+if {[llength $clk_chains] != 2 || [llength $ring_chains] != 1} {
+  error "the top's scan ports are laid out for two clk chains and one ring_clk chain"
+}
+lassign $clk_chains west_chain east_chain
+place_row [list rst_n "scan_in\[$west_chain\]"] west [expr {$start + 4 * $pin_pitch}] $pin_pitch $pin_layers_horizontal
+place_row [list "scan_in\[$east_chain\]" "scan_out\[$west_chain\]"] north [expr {$clock_x - 3 * $pin_pitch}] -$pin_pitch $pin_layers_vertical
+place_row [list "scan_out\[$east_chain\]"] north $east_channel_x $pin_pitch $pin_layers_vertical
+place_row [list "scan_in\[$ring_chains\]"] north [expr {$end + 6 * $pin_pitch}] $pin_pitch $pin_layers_vertical
+set ring_out_end [expr {$ring_start + ([llength [ports_of $port_names {ring_out_valid ring_out_data}]] + 2) * $pin_pitch}]
+place_row [list "scan_out\[$ring_chains\]"] south $ring_out_end $pin_pitch $pin_layers_vertical
+foreach name $own_scan {
+  if {![regexp {\[(\d+)\]} $name -> index] || $index ni [concat $clk_chains $ring_chains]} {
+    error "scan port $name joins no partition and no chain of the top"
+  }
 }
 
 # plain channels and edge strips
-# rows between the partitions and along the north and south die edges are too narrow for straps, so they are removed,
-# and only the port strip east of the collector keeps rows, beside the m_axis pins, for the port buffers
+# rows between the partitions are too narrow for straps, so they are removed
+# the port strip east of the collector keeps rows beside the m_axis and scan pins, and the north and south edge
+# strips are open beside the partitions' scan pins, both for the port buffers
+set window_reach 6.0
+set window_width 26.0
+proc window_span {positions reach width} {
+  set low [expr {[tcl::mathfunc::min {*}$positions] - $reach}]
+  set high [expr {[tcl::mathfunc::max {*}$positions] + $reach}]
+  if {$high - $low < $width} {
+    set middle [expr {($low + $high) / 2}]
+    set low [expr {$middle - $width / 2}]
+    set high [expr {$middle + $width / 2}]
+  }
+  return [list $low $high]
+}
+
+# one window for each group of pins on an edge, a group ending where the next pin is more than a window away
+proc edge_windows {positions reach width} {
+  set windows {}
+  set group {}
+  foreach position [lsort -real $positions] {
+    if {[llength $group] > 0 && $position - [lindex $group end] > $width} {
+      lappend windows [window_span $group $reach $width]
+      set group {}
+    }
+    lappend group $position
+  }
+  if {[llength $group] > 0} {
+    lappend windows [window_span $group $reach $width]
+  }
+  return $windows
+}
+set windows {}
+foreach edge {north south east} {
+  dict set windows $edge [edge_windows [dict get $port_windows $edge] $window_reach $window_width]
+}
+dict lappend windows east [list [expr {$spine_middle - $port_window / 2}] [expr {$spine_middle + $port_window / 2}]]
+
 set tile_east [expr {$east_x + $tile_width}]
 set blockages [list \
   [list [expr {$west_x + $tile_width}] 0 $east_x $spine_bottom] \
   [list [expr {$west_x + $tile_width}] $spine_top $east_x $die_height] \
   [list $tile_east 0 $collector_x $spine_bottom] \
   [list $tile_east $spine_top $collector_x $die_height] \
-  [list 0 0 $die_width $edge_margin] \
-  [list 0 [expr {$die_height - $edge_margin}] $die_width $die_height] \
   [list $collector_x 0 $die_width [expr {$collector_y}]] \
-  [list $collector_x [expr {$collector_y + $collector_height}] $die_width $die_height] \
-  [list [expr {$collector_x + $collector_width}] 0 $die_width [expr {$spine_middle - $port_window / 2}]] \
-  [list [expr {$collector_x + $collector_width}] [expr {$spine_middle + $port_window / 2}] $die_width $die_height]]
-foreach area $blockages {
-  lassign $area x1 y1 x2 y2
-  set y1 [expr {floor($y1 / $row_height + 1e-6) * $row_height}]
-  set y2 [expr {ceil($y2 / $row_height - 1e-6) * $row_height}]
-  if {$x2 > $x1 && $y2 > $y1} {
-    create_blockage -region [list $x1 $y1 $x2 $y2]
+  [list $collector_x [expr {$collector_y + $collector_height}] $die_width $die_height]]
+# the port strip east of the collector and the north and south edge strips are blocked between their windows
+proc open_windows {windows low_end high_end} {
+  set gaps {}
+  set open_from $low_end
+  foreach window [lsort -real -index 0 $windows] {
+    lassign $window low high
+    if {$low > $open_from} {
+      lappend gaps [list $open_from $low]
+    }
+    set open_from [expr {max($open_from, $high)}]
+  }
+  if {$high_end > $open_from} {
+    lappend gaps [list $open_from $high_end]
+  }
+  return $gaps
+}
+set strip_west [expr {$collector_x + $collector_width}]
+foreach gap [open_windows [dict get $windows east] 0 $die_height] {
+  lassign $gap low high
+  lappend blockages [list $strip_west $low $die_width $high]
+}
+set soft_blockages {}
+foreach gap [open_windows [dict get $windows south] 0 $die_width] {
+  lassign $gap low high
+  lappend soft_blockages [list $low 0 $high $edge_margin]
+}
+foreach gap [open_windows [dict get $windows north] 0 $die_width] {
+  lassign $gap low high
+  lappend soft_blockages [list $low [expr {$die_height - $edge_margin}] $high $die_height]
+}
+proc block_rows {areas args} {
+  global row_height
+  foreach area $areas {
+    lassign $area x1 y1 x2 y2
+    set y1 [expr {floor($y1 / $row_height + 1e-6) * $row_height}]
+    set y2 [expr {ceil($y2 / $row_height - 1e-6) * $row_height}]
+    if {$x2 > $x1 && $y2 > $y1} {
+      create_blockage -region [list $x1 $y1 $x2 $y2] {*}$args
+    }
   }
 }
+block_rows $blockages
+# the edge strips keep their rows and taps under soft blockages, which the global placer avoids and the
+# legalizer may use, since a hard blockage would cut taps that straddle a window's edge
+block_rows $soft_blockages -soft
+puts "port windows: [llength [dict get $windows north]] north, [llength [dict get $windows south]] south, [llength [dict get $windows east]] east"

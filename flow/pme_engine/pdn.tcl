@@ -67,6 +67,10 @@ foreach net_name {VSS VDD} shift [list 0 [expr {$bump_pitch / 2}]] {
       }
     }
   }
-  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+  puts $sources "sources.$net_name = \["
+  for {set index 0} {$index < [llength $points]} {incr index 4} {
+    puts $sources "  [join [lrange $points $index $index+3] {, }],"
+  }
+  puts $sources "\]"
 }
 close $sources

@@ -6,7 +6,7 @@ set class_master fakeram7_256x32
 set class_lane_pattern {g_lane\\?\[(\d+)}
 set spine_min_height 40.0
 set channel_width 8.64
-set edge_margin 2.16
+set edge_margin 3.24
 set core_margin 0.54
 set east_margin 6.48
 set port_window 40.0
@@ -39,3 +39,11 @@ set layer_adjustment 0.25
 set scan_chains {clk {18 19} ring_clk {20}}
 set scan_not_last {*.meta*}
 set scan_band_height 10.0
+
+# clock tree
+# the partitions and the class SRAMs stay on the tree as sinks, because every register beside the SRAMs is behind
+# an adv clock gate, so no ungated leaf lies near them to hang them on after the tree
+set tree_blocks {pme_tile pme_collector fakeram7_256x32}
+set partition_clock_buffer BUFx2_ASAP7_75t_R
+set partition_clock_tolerance 10
+set partition_clock_steps 12
