@@ -13,6 +13,7 @@ BLOCKS_pme_engine := pme_tile pme_collector
 
 # database that a level's views are written from
 VIEWS_FROM_pme_tile := 6_final
+VIEWS_FROM_pme_collector := 6_final
 
 help:
 	@echo "make pme_tile-place | make place LEVEL=pme_tile | stages: $(STAGES) | levels: $(LEVELS) | make flow"
@@ -72,7 +73,7 @@ build/$(1)/stamps/pdn.md5: build/$(1)/2_floorplan.odb flow/common.tcl flow/pdn.t
 build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn.md5
 	$$(call run_stage,$(1),$$(PNR) flow/pdn.tcl,3_pdn)
 
-build/$(1)/stamps/place.md5: build/$(1)/3_pdn.odb flow/common.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/place.md5: build/$(1)/3_pdn.odb flow/common.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/place.tcl) constraints/$(1).func.sdc FORCE
 	$$(stamp)
 build/$(1)/4_place.odb: build/$(1)/stamps/place.md5
 	$$(call run_stage,$(1),$$(PNR) flow/place.tcl,4_place)
@@ -86,12 +87,12 @@ build/$(1)/5_groute.odb: build/$(1)/stamps/groute.md5
 build/$(1)/5_groute.png: build/$(1)/5_groute.odb
 	$$(call picture,$(1),4_place.def,5_groute.png,$$(call congestion_view,$(1)))
 
-build/$(1)/stamps/cts.md5: build/$(1)/4_place.odb flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/cts.md5: build/$(1)/4_place.odb flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/flop_vt.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl) constraints/$(1).func.sdc FORCE
 	$$(stamp)
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts.md5
 	$$(call run_stage,$(1),$$(PNR) flow/cts.tcl,4_cts)
 
-build/$(1)/stamps/route.md5: build/$(1)/4_cts.odb flow/common.tcl flow/route.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/route.md5: build/$(1)/4_cts.odb flow/common.tcl flow/route.tcl flow/flop_vt.tcl flow/port_buffers.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
 	$$(stamp)
 build/$(1)/5_route.odb: build/$(1)/stamps/route.md5
 	$$(call run_stage,$(1),$$(PNR) flow/route.tcl,5_route)
@@ -104,7 +105,7 @@ build/$(1)/6_final.def build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_
 build/$(1)/6_final.png: build/$(1)/6_final.odb
 	$$(call picture,$(1),6_final.def,6_final.png,$$(call layout_view,$(1)))
 
-build/$(1)/stamps/eco.md5: build/$(1)/6_final.odb flow/common.tcl flow/eco.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/eco.md5: build/$(1)/6_final.odb flow/common.tcl flow/eco.tcl flow/flop_vt.tcl flow/port_buffers.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
 	$$(stamp)
 build/$(1)/7_eco.odb: build/$(1)/stamps/eco.md5
 	$$(call run_stage,$(1),$$(PNR) flow/eco.tcl,7_eco)

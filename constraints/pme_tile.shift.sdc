@@ -32,6 +32,11 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 4500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# class codes
+# the class codes come from the top's class SRAMs in this mode too, whose read data changes no earlier than 150 ps
+# after the clock; taken at the tester's 0, their hold padding would break the functional budget of 700 ps
+set_input_delay {*}$outside -min 150 [get_ports {cls_code[*]}]
+
 # table write data in shift
 # scan shift writes whatever the shifted staging and enable bits say into the tables, whose contents no scan test
 # observes and which are loaded again after test, so the write data pins keep no hold check in this mode

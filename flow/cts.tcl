@@ -29,8 +29,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 # taken off before it and hung on the register tree after it
 set block [ord::get_db_block]
 set memory_clocks {}
+# a level may keep hardened blocks on the tree, whose views give their own insertion delay
+if {![info exists tree_blocks]} {
+  set tree_blocks {}
+}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $tree_blocks} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -96,13 +100,27 @@ foreach entry $memory_clocks {
 }
 puts "memory clock buffers: $hung"
 
+# level's own steps on the built tree
+if {[file exists flow/$level/cts.tcl]} {
+  source flow/$level/cts.tcl
+}
+
 # scan chains by leaf
 source flow/scan_reorder.tcl
 global_connect
 detailed_placement
 
 # timing with the tree
+# the port delays count from the registers' mean clock arrival, so the constraints are read again once the
+# tree's wires are estimated, and once more after the port registers move
 set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $func_sdc
+
+# port registers about the mean arrival
+source flow/port_clocks.tcl
+detailed_placement
+estimate_parasitics -placement
 read_sdc $func_sdc
 estimate_parasitics -placement
 report_clock_skew -digits 1
@@ -113,6 +131,7 @@ report_worst_slack -min -digits 1
 # setup, then hold at both corners
 repair_design
 repair_timing -setup -repair_tns 100
+source flow/flop_vt.tcl
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"

@@ -2,14 +2,14 @@ set timing_corners {ss ff}
 source flow/common.tcl
 source flow/$level/settings.tcl
 read_db $build_dir/6_final.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach timing_corner $timing_corners {
   read_spef -corner $timing_corner $build_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $func_sdc
 if {![info exists hold_margin]} {
   set hold_margin 10
 }
@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_pin_swap
+source flow/flop_vt.tcl
 repair_timing -hold -hold_margin $hold_margin
+source flow/port_buffers.tcl
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
@@ -55,6 +57,7 @@ write_spef $build_dir/7_eco.spef
 foreach timing_corner $timing_corners {
   read_spef -corner $timing_corner $build_dir/7_eco.spef
 }
+read_sdc $func_sdc
 foreach timing_corner $timing_corners {
   puts "corner $timing_corner"
   report_checks -path_delay min_max -corner $timing_corner -format slack_only -digits 1

@@ -20,8 +20,9 @@ for path in gds_files.split():
     source.read(path)
     sources.append(source)
 
+# the list is taken before the loop, since a partition's layout brings copies of kit cells that are already in place
 missing = []
-for cell in layout.each_cell():
+for cell in list(layout.each_cell()):
     if cell.cell_index() == top.cell_index():
         continue
     found = None

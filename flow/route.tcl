@@ -34,18 +34,23 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 # global route
+file delete -force $build_dir/reports/route_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -congestion_iterations $congestion_iterations -allow_congestion -verbose
 
 # repair on the global routes
+estimate_parasitics -global_routing
+read_sdc $func_sdc
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+source flow/flop_vt.tcl
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
+source flow/port_buffers.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion.rpt
 
@@ -61,9 +66,13 @@ write_db $build_dir/5_1_grt.odb
 # detailed routing starts only from a global route without overflow
 # the router stops once every gcell over its adjusted capacity still has free tracks, so a level may accept a
 # few such gcells, never one short of tracks
-set congestion [open $build_dir/reports/route_congestion.rpt]
-set overflow [regexp -all {violation type} [read $congestion]]
-close $congestion
+# the router writes the report only where congestion is left
+set overflow 0
+if {[file exists $build_dir/reports/route_congestion.rpt]} {
+  set congestion [open $build_dir/reports/route_congestion.rpt]
+  set overflow [regexp -all {violation type} [read $congestion]]
+  close $congestion
+}
 puts "gcells over the adjusted capacity: $overflow"
 if {$overflow > $route_overflow_limit} {
   error "global route leaves $overflow congested gcells, see reports/route_congestion.rpt"

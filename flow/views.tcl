@@ -6,19 +6,23 @@ if {[info exists ::env(VIEW_DB)]} {
   set view_db $::env(VIEW_DB)
 }
 read_db $build_dir/$view_db.odb
+if {$view_db ne "4_place"} {
+  set ::clock_tree_built 1
+}
 file mkdir $build_dir/views
 
 if {![info exists ::env(CORNER)]} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
 } else {
-  read_sdc $func_sdc
   source $rc_script
 
   # extracted wires once the level is routed, estimates before
+  # the port delays count from the mean clock arrival on those wires, so the constraints come after them
   if {[file exists $build_dir/$view_db.spef]} {
     read_spef $build_dir/$view_db.spef
   } else {
     estimate_parasitics -placement
   }
+  read_sdc $func_sdc
   write_timing_model -library_name ${level}_$corner $build_dir/views/${level}_$corner.lib
 }

@@ -81,8 +81,7 @@ foreach bank [lsort -integer [dict keys $banks]] y $slots {
 
 # pins
 # the west edge faces the spine: hits in literal order from north to south, split around the clock at the middle,
-# with the configuration bus above; the m_axis pins face the die's east edge beside the output window, and the
-# chain pins follow them there because the engine's own scan ports for these chains are on that edge too
+# with the configuration bus above; the m_axis pins face the die's east edge beside the output window
 set port_names [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]]
 proc ports_of {port_names patterns} {
   set found {}
@@ -132,5 +131,13 @@ set y [place_column $south_control 0 [expr {$middle - $pin_pitch}] $pin_pitch $p
 place_column $south_hits 0 $y $lane_pitch $pin_layers
 
 set event_pins [ports_of $port_names {m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser m_axis_tdata}]
-set y [place_column $event_pins $die_width [expr {$middle + [llength $event_pins] * $pin_pitch / 2}] $pin_pitch $pin_layers]
-place_column [ports_of $port_names {scan_in scan_out}] $die_width [expr {$y - 2 * $pin_pitch}] $pin_pitch $pin_layers
+place_column $event_pins $die_width [expr {$middle + [llength $event_pins] * $pin_pitch / 2}] $pin_pitch $pin_layers
+
+# scan pins on the east edge
+# the chains are cut into a south and a north half, so each starts at the outer end of its half and ends in the
+# output window beside the event pins, between the banks
+set window_edge [expr {$output_window / 2 - 1.0}]
+place_pin -pin_name {scan_in[0]} -layer [lindex $pin_layers 0] -location [list $die_width [expr {$core_margin + 2.0}]] -force_to_die_boundary
+place_pin -pin_name {scan_out[0]} -layer [lindex $pin_layers 0] -location [list $die_width [expr {$middle - $window_edge}]] -force_to_die_boundary
+place_pin -pin_name {scan_in[1]} -layer [lindex $pin_layers 0] -location [list $die_width [expr {$die_height - $core_margin - 2.0}]] -force_to_die_boundary
+place_pin -pin_name {scan_out[1]} -layer [lindex $pin_layers 0] -location [list $die_width [expr {$middle + $window_edge}]] -force_to_die_boundary

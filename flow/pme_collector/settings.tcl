@@ -25,5 +25,11 @@ set layer_adjustment 0.25
 
 # scan
 set scan_chains {clk {0 1}}
+set scan_strip_axis y
 set scan_not_last {}
 set scan_band_height 10.0
+
+# route
+# the global router leaves a few gcells just over the adjusted capacity beside the banks, all with free tracks,
+# which detailed routing closes
+set route_overflow_limit 20

@@ -170,7 +170,7 @@ foreach pattern {cls_code txt_valid txt_keep txt_last adv rst} {
   lappend west_group {*}[lsearch -all -inline -regexp $port_names "^${pattern}(\\\[|\$)"]
 }
 set east_group {}
-foreach pattern {scan_en scan_in scan_out cfg_valid cfg_write cfg_addr cfg_wdata cfg_flush cfg_clear cfg_rdata cfg_busy} {
+foreach pattern {scan_en cfg_valid cfg_write cfg_addr cfg_wdata cfg_flush cfg_clear cfg_rdata cfg_busy} {
   lappend east_group {*}[lsearch -all -inline -regexp $port_names "^${pattern}(\\\[|\$)"]
 }
 set middle [expr {$die_width / 2}]
@@ -184,4 +184,17 @@ set x [expr {$middle + $pin_pitch}]
 foreach port $east_group {
   place_pin -pin_name $port -layer $pin_layer_control -location [list $x 0] -force_to_die_boundary
   set x [expr {$x + $pin_pitch}]
+}
+
+# scan pins on the outer edge
+# the engine's scan ports are on the die edge that this edge meets, so each chain's pins stand above the two ends
+# of its strip of the logic band, and the chain runs between them; in the mirrored tiles this is the south edge
+set chains [llength [lsearch -all -glob $port_names {scan_in\[*}]]
+set strip_width [expr {$core_width / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip_left [expr {$core_margin + $chain * $strip_width}]
+  place_pin -pin_name scan_in\[$chain\] -layer $pin_layer_scan \
+    -location [list [expr {$strip_left + $scan_pin_inset * $strip_width}] $die_height] -force_to_die_boundary
+  place_pin -pin_name scan_out\[$chain\] -layer $pin_layer_scan \
+    -location [list [expr {$strip_left + (1 - $scan_pin_inset) * $strip_width}] $die_height] -force_to_die_boundary
 }

@@ -17,6 +17,8 @@ set tap_distance 25
 set pin_pitch 0.288
 set pin_layer_hits M5
 set pin_layer_control M3
+set pin_layer_scan M5
+set scan_pin_inset 0.05
 
 # routing layers
 set signal_layers M2-M6
@@ -24,7 +26,7 @@ set clock_layers M4-M6
 
 # placement
 set place_density 0.62
-set write_data_buffer BUFx4f_ASAP7_75t_R
+set write_data_buffer BUFx6f_ASAP7_75t_R
 
 # scan
 set scan_chains {clk {0 1 2 3}}
@@ -36,7 +38,13 @@ set scan_band_height 10.0
 set layer_adjustments {M2-M3 0.25 M4-M6 0.15}
 
 # clock tree and repair
+# a skew bound of 30 ps pads the ungated leaves to the depth of the gated ones, 11 buffers deep; at 60 ps the mean
+# arrival is 43 ps earlier, which cuts the clock variation that every port path pays, and fewer hold buffers follow
+set cts_max_skew 60
 set hold_margin 5
+# the packing selects miss setup from txt_keep at the mean clock, so their registers are clocked up to 30 ps
+# later, within the port-register bound of 5% of the period
+set port_skew_limit 30
 
 # route
 # the global router leaves a few dozen gcells just over the adjusted capacity in the logic band, all with free
