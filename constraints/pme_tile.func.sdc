@@ -24,12 +24,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # class codes and beat metadata
-# the top spends 750 ps from its class SRAM clock to the east tiles' pins (218 ps read, 10% derate, about 500 um of repeated spine),
-# so the class input register must sit at the pins with 123 ps left
-set_input_delay {*}$outside -max 750 [get_ports {cls_code[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {cls_code[*]}]
-# the metadata leaves a top flop, so the top needs 550 ps and the tile keeps 323 ps to work out the packing selects
-set_input_delay {*}$outside -max 550 [get_ports {txt_valid txt_keep[*] txt_last}]
+# the top spends up to 700 ps from its class SRAM clock to the east tiles' pins (218 ps read, 10% derate, about 500 um of
+# repeated spine), so the class input register sits at the pins; the earliest change is the SRAM's read less its derate
+set_input_delay {*}$outside -max 700 [get_ports {cls_code[*]}]
+set_input_delay {*}$outside -min 150 [get_ports {cls_code[*]}]
+# the metadata leaves a copy register that the top keeps beside each tile's pins, so the top needs 375 ps and the tile
+# keeps 498 ps to work out the packing selects (about ten cells)
+set_input_delay {*}$outside -max 375 [get_ports {txt_valid txt_keep[*] txt_last}]
 set_input_delay {*}$outside -min 0 [get_ports {txt_valid txt_keep[*] txt_last}]
 
 # pipeline advance

@@ -185,6 +185,9 @@ module pme_engine (
   logic txt_valid;
   logic [7:0] txt_keep;
   logic txt_last;
+  logic [3:0] tile_txt_valid;
+  logic [3:0][7:0] tile_txt_keep;
+  logic [3:0] tile_txt_last;
 
   pme_front_end u_front_end (
     .clk           (clk),
@@ -204,6 +207,9 @@ module pme_engine (
     .txt_valid     (txt_valid),
     .txt_keep      (txt_keep),
     .txt_last      (txt_last),
+    .tile_txt_valid (tile_txt_valid),
+    .tile_txt_keep  (tile_txt_keep),
+    .tile_txt_last  (tile_txt_last),
     .stage1_valid  (stage1_valid)
   );
 
@@ -279,9 +285,9 @@ module pme_engine (
     .rst       (rst_tile[0]),
     .adv       (adv_tile[0]),
     .cls_code  (cls_code[0]),
-    .txt_valid (txt_valid),
-    .txt_keep  (txt_keep),
-    .txt_last  (txt_last),
+    .txt_valid (tile_txt_valid[0]),
+    .txt_keep  (tile_txt_keep[0]),
+    .txt_last  (tile_txt_last[0]),
     .cfg_valid (tile_cfg_valid[0]),
     .cfg_write (spine_cfg_write),
     .cfg_addr  (spine_cfg_addr),
@@ -302,9 +308,9 @@ module pme_engine (
     .rst       (rst_tile[1]),
     .adv       (adv_tile[1]),
     .cls_code  (cls_code[1]),
-    .txt_valid (txt_valid),
-    .txt_keep  (txt_keep),
-    .txt_last  (txt_last),
+    .txt_valid (tile_txt_valid[1]),
+    .txt_keep  (tile_txt_keep[1]),
+    .txt_last  (tile_txt_last[1]),
     .cfg_valid (tile_cfg_valid[1]),
     .cfg_write (spine_cfg_write),
     .cfg_addr  (spine_cfg_addr),
@@ -325,9 +331,9 @@ module pme_engine (
     .rst       (rst_tile[2]),
     .adv       (adv_tile[2]),
     .cls_code  (cls_code[2]),
-    .txt_valid (txt_valid),
-    .txt_keep  (txt_keep),
-    .txt_last  (txt_last),
+    .txt_valid (tile_txt_valid[2]),
+    .txt_keep  (tile_txt_keep[2]),
+    .txt_last  (tile_txt_last[2]),
     .cfg_valid (tile_cfg_valid[2]),
     .cfg_write (spine_cfg_write),
     .cfg_addr  (spine_cfg_addr),
@@ -348,9 +354,9 @@ module pme_engine (
     .rst       (rst_tile[3]),
     .adv       (adv_tile[3]),
     .cls_code  (cls_code[3]),
-    .txt_valid (txt_valid),
-    .txt_keep  (txt_keep),
-    .txt_last  (txt_last),
+    .txt_valid (tile_txt_valid[3]),
+    .txt_keep  (tile_txt_keep[3]),
+    .txt_last  (tile_txt_last[3]),
     .cfg_valid (tile_cfg_valid[3]),
     .cfg_write (spine_cfg_write),
     .cfg_addr  (spine_cfg_addr),

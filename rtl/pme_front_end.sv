@@ -16,6 +16,9 @@ module pme_front_end (
   output logic             txt_valid,
   output logic [7:0]       txt_keep,
   output logic             txt_last,
+  output logic [3:0]       tile_txt_valid,
+  output logic [3:0][7:0]  tile_txt_keep,
+  output logic [3:0]       tile_txt_last,
   output logic             stage1_valid
 );
 
@@ -104,6 +107,39 @@ module pme_front_end (
   always_ff @(posedge stage2_clk) begin
     txt_keep <= stage1_keep;
     txt_last <= stage1_last;
+  end
+
+  // stage 2 metadata, one copy for each tile
+  // each copy stands beside its tile's pins, so the tile gets most of the cycle to work out its packing selects
+  for (genvar tile = 0; tile < 4; tile++) begin : g_tile_copy
+    logic copy_clk;
+    logic copy_valid;
+    logic [7:0] copy_keep;
+    logic copy_last;
+
+    pme_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (adv | rst),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      if (rst) begin
+        copy_valid <= 1'b0;
+      end else begin
+        copy_valid <= stage1_valid;
+      end
+    end
+
+    always_ff @(posedge copy_clk) begin
+      copy_keep <= stage1_keep;
+      copy_last <= stage1_last;
+    end
+
+    assign tile_txt_valid[tile] = copy_valid;
+    assign tile_txt_keep[tile] = copy_keep;
+    assign tile_txt_last[tile] = copy_last;
   end
 
 endmodule

@@ -17,7 +17,7 @@ load_ff = 5
 [[timing.port]]
 name = "txt_*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.375]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -55,6 +55,13 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cls_code*"
+modes = ["shift"]
+input_ns = [0.15, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
