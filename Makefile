@@ -14,6 +14,7 @@ BLOCKS_pme_engine := pme_tile pme_collector
 # database that a level's views are written from
 VIEWS_FROM_pme_tile := 6_final
 VIEWS_FROM_pme_collector := 6_final
+VIEWS_FROM_pme_engine := 6_final
 
 help:
 	@echo "make pme_tile-place | make place LEVEL=pme_tile | stages: $(STAGES) | levels: $(LEVELS) | make flow"
@@ -150,3 +151,24 @@ ci:
 .PHONY: help flow ci FORCE $(STAGES)
 include scripts/checks.mk
 include tools/equiv.mk
+
+# small layout pictures for the documents, drawn from each level's final database
+doc_view = 'gui::show {' 'gui::fit' 'gui::set_display_controls "Nets/Power" visible false' \
+  'gui::set_display_controls "Nets/Ground" visible false' 'gui::set_display_controls "Instances/Physical/*" visible false' \
+  'save_image -resolution $(2) doc/images/$(1).png' '} false'
+
+doc/images/%.png: build/%/6_final.odb
+	@mkdir -p doc/images
+	@printf '%s\n' 'set skip_platform_read 1' 'source flow/common.tcl' 'read_lef $$tech_lef' \
+	  'foreach lef [concat $$cell_lefs $$memory_lefs $$block_lefs] { read_lef $$lef }' \
+	  'read_def build/$*/6_final.def' $(call doc_view,$*,$(DOC_RESOLUTION_$*)) > build/$*/logs/doc_image.tcl
+	@LEVEL=$* BUILD_DIR=build/$* BLOCKS="$(BLOCKS_$*)" $(VIEWER) build/$*/logs/doc_image.tcl > build/$*/logs/doc_image.log 2>&1
+	@test -s $@
+
+DOC_RESOLUTION_pme_engine := 1.2
+DOC_RESOLUTION_pme_tile := 0.6
+DOC_RESOLUTION_pme_collector := 0.6
+
+doc-images: $(LEVELS:%=doc/images/%.png)
+
+.PHONY: doc-images

@@ -19,7 +19,10 @@ foreach memory {fakeram7_256x32 fakeram7_64x256 fakeregfile_128x64} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the engine's own timing view is written without a driving cell, which would otherwise be counted into every arc
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports m_axis_*]
 

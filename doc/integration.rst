@@ -1,0 +1,137 @@
+Kimberlite-PME integration notes
+================================
+
+The engine is integrated as one hard block, ``pme_engine``, which holds four match tiles and the match collector as hardened partitions and 76 SRAM macros. The chip places it, brings ``clk`` and ``ring_clk`` to it, joins its M8 and M9 supply straps to the chip's mesh, and connects the text, event, ring and scan ports. What is seen at the ports is defined in Kimberlite-PME interface and is not repeated here.
+
+Hand-off views
+--------------
+
+Each level is built into ``build/LEVEL/``. ``make pme_engine-final`` builds both partitions to their final databases and views first, because the top's floorplan reads them.
+
+======================  ====================================================  ===============================================
+view                    file                                                  state
+======================  ====================================================  ===============================================
+GDS                     ``build/pme_engine/6_final.gds``                      written by ``make pme_engine-final``
+DEF                     ``build/pme_engine/6_final.def``                      written by ``make pme_engine-final``
+netlist                 ``build/LEVEL/6_final.v`` for each level              written by ``make LEVEL-final``
+SPEF                    ``build/LEVEL/6_final.spef`` for each level           written by ``make LEVEL-final``
+SDC, functional mode    ``build/pme_engine/6_final.sdc``                      written by ``make pme_engine-final``
+SDC, shift mode         ``constraints/pme_engine.shift.sdc``                  source file only
+LEF                     ``build/pme_engine/views/pme_engine.lef``             not yet produced from the final database
+Liberty, SS, TT, FF     ``build/pme_engine/views/pme_engine_CORNER.lib``      not yet produced from the final database
+======================  ====================================================  ===============================================
+
+The GDS contains the partitions' own final GDS and the kit's standard cells. The kit ships the three SRAM macros without layout. Their 76 instances are therefore empty cells in the GDS and must be filled at the chip merge. The top's netlist instantiates ``pme_tile`` and ``pme_collector`` by name, and a flat netlist takes the partitions' own netlists with it. Each level's SPEF is extracted once with the kit's rules and serves both the SS and the FF corner. For flat timing each partition's SPEF is read with its instance path. The netlists rename the internal net that drives each ``scan_out`` port (``net_scan_out_18_`` for chain 18), while the SPEF keeps the original name. The SPEF must then be read against the DEF or with that name mapped.
+
+The functional SDC is written after extraction, with each port delay tied to a reference register. The shift constraints have no such written copy. They source the sign-off installation's SDC procedures to find their reference registers and can be read only where that is installed. ``make pme_engine-views`` writes the LEF and the Liberty views from the placed database with estimated wires, because only the partitions have their views taken from the final database. It has not been run, and note that the top's functional constraints put a driving cell on every input, ``clk`` included, which a timing model written from them would count into every arc.
+
+Outline and pins
+----------------
+
+The die is 856.93 x 340.47 um (run record pme_engine-00). The front-end column with the eight class SRAMs is 67.39 um wide at the west edge. Two tiles of 356.83 x 125.01 um stand north of an 83.97 um spine at R0 and two south of it at MX, and the collector (52.06 x 333.99 um) spans the die at the east end. Pin positions below are read from ``build/pme_engine/6_final.def``. The top's floorplan script places them by query from the partitions' pins, and they move when a partition's outline or pins change.
+
+===========================================================  =====  ============================  ======
+ports                                                        edge   position (um)                 layers
+===========================================================  =====  ============================  ======
+``s_axis_``                                                  west   y 163.2 to 177.4              M4, M6
+``rst_n``, ``scan_in[18]``                                   west   y 178.2, 178.4                M4, M6
+``m_axis_``                                                  east   y 167.1 to 173.5              M4, M6
+scan chains 16 and 17                                        east   y 6.4, 162.6, 177.9, 334.2    M4
+``clk``, ``scan_en``                                         north  x 428.6, 428.9                M5
+``ring_in_``, ``ring_clk``, ``ring_rst_n``, ``scan_in[20]``  north  x 28.0 to 40.0                M5, M7
+``scan_out[18]``, ``scan_in[19]``, ``scan_out[19]``          north  x 427.8, 428.0, 794.0         M5, M7
+scan chains 0 to 7 (``u_tile0``, ``u_tile1``)                north  x 72.9 to 784.2               M5
+``ring_out_``, ``scan_out[20]``                              south  x 28.0 to 39.3                M5, M7
+scan chains 8 to 15 (``u_tile2``, ``u_tile3``)               south  x 72.9 to 784.2               M5
+``VDD``, ``VSS``                                             M9     straps, see Power             M9
+===========================================================  =====  ============================  ======
+
+Each scan port stands on the die edge beside the partition pin it joins. The tile chains leave on the tiles' outer edges and the collector's on the east edge.
+
+Clocks and resets
+-----------------
+
+=============  ==========  =======  ======  ===================================================================
+clock          functional  shift    domain  latency at SS after the clock tree (record pme_engine-02)
+=============  ==========  =======  ======  ===================================================================
+``clk``        900 ps      10 ns    core    895 ps mean at the top's registers, 532 to 606 ps at partition pins
+``ring_clk``   5 ns        10 ns    ring    321 to 331 ps
+=============  ==========  =======  ======  ===================================================================
+
+The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both. In shift mode both clocks come from the tester with ``scan_en`` at 1, and ``scan_en`` must be held at 0 in functional operation. The chip's tree must treat the ``clk`` pin as a sink with about 895 ps of insertion delay at SS, because the port budgets below count from that arrival.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and each enters its own synchroniser inside the engine. The constraints bound each pin to its synchroniser at 0.9 ns with no hold check, and the chip has only to deliver a clean edge. Minimum widths, the cycle from which the ports stop accepting transfers, and what a reset of one domain alone does are given in Kimberlite-PME interface, section Resets. ``rst_n`` can be driven for each engine separately, and the engine's ring station keeps passing other engines' frames while its core is in reset. ``ring_rst_n`` cannot, as the next section explains.
+
+Ring chain
+----------
+
+The engines of a column form one ring. ``ring_out_`` on the south edge of an engine drives ``ring_in_`` on the north edge of the engine below, at the same x positions. Engines stacked with aligned origins are joined by short straight wires. Every station of a chain runs on one ``ring_clk``. The ring reset is common to the chain, and the system must assert ``ring_rst_n`` at every station together, because a station in reset neither passes nor refuses other engines' frames. The hop count has four bits, so one chain serves at most 16 engines.
+
+Both ring ports are registered in the station, and a direct connection between engines uses a small part of the 2.25 ns allowed on each side. Hold between two engines then rests on the ``ring_clk`` skew between them, which must stay below the station's clock to output and the wire. No timing across two engines has been run.
+
+Port timing
+-----------
+
+The budgets are the specification's and stand in the top's constraints for each mode. Each figure is the time allowed outside the engine. It counts from the clock arrival at the engine's register nearest the mean arrival of its own registers on that clock (the reference pin in the constraints), not from the clock pin. Minimum delays are 0 at every port.
+
+============================================================  =========  ============  =====================
+ports                                                         direction  clock         outside the engine
+============================================================  =========  ============  =====================
+``s_axis_tdata``, ``tkeep``, ``tlast``, ``tvalid``            in         ``clk``       360 ps
+``s_axis_tready``                                             out        ``clk``       360 ps
+``m_axis_tready``                                             in         ``clk``       450 ps
+``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``            out        ``clk``       450 ps
+``ring_in_valid``, ``ring_in_data``                           in         ``ring_clk``  2.25 ns of 5 ns
+``ring_out_valid``, ``ring_out_data``                         out        ``ring_clk``  2.25 ns of 5 ns
+``scan_en``, ``scan_in`` and ``scan_out`` 0 to 19             in, out    ``clk``       450 ps
+``scan_in[20]``, ``scan_out[20]``                             in, out    ``ring_clk``  450 ps
+every port in shift mode                                      in, out    own clock     4.0 ns of 10 ns
+============================================================  =========  ============  =====================
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R``, and outputs drive 5 fF, or 10 fF on ``m_axis_``. A chip that times the engine from its ``clk`` pin instead uses the budgets derived in Kimberlite-PME specification, section Clock latency and port budgets.
+
+Power
+-----
+
+M8 and M9 belong to the chip. The engine's grid draws a copy of the chip's mesh on them at the bump pitch, which lets its drop be judged from the bump sites, and its M9 straps are the supply pins. Partitions route on M1 to M6 and the top on M1 to M7. The chip routes nothing over the engine but the mesh.
+
+=================  ======================================================================  ===============================================
+item               value                                                                   source
+=================  ======================================================================  ===============================================
+M8 straps          horizontal, 1.6 um, VSS at y = 13.04 + 50n, VDD at y = 38.04 + 50n um   ``build/pme_engine/6_final.def``, n = 0 to 6
+M9 straps          vertical, 1.6 um, VSS at x = 13.04 + 50n, VDD at x = 38.04 + 50n um     ``build/pme_engine/6_final.def``, n = 0 to 16
+bump pitch         50 um for each rail, the rails 25 um apart in x and y                   top's settings and grid script
+bump sites         119 for each rail, where its own M8 and M9 straps cross                 top's grid script
+feed points        323 for each rail, up to three along the M9 strap under a 16 um bump    ``[power]`` in ``signoff/pme_engine.toml``
+static drop        3% per rail, 0.75% inside a partition and 2.25% in the top              specification, locked limits
+macro power        210 mW (64 x 3 mW, 8 x 1.5 mW, 4 x 1.5 mW), estimate                    specification
+=================  ======================================================================  ===============================================
+
+The engine's origin must sit on the chip's bump grid with these offsets to put both meshes on the same straps. Engines stacked in a column then stand a multiple of 50 um apart, and at 350 um 9.53 um remains between their dies. A chip with another pitch changes ``bump_pitch`` and ``bump_size`` in the top's settings and rebuilds the grid, and the feed points written by the grid stage replace those in the sign-off configuration. Because the drop is counted from the feed points, the bumps, the package and the mesh beyond the engine are the chip's to budget.
+
+Scan
+----
+
+The engine has full scan in 21 chains, numbered as in Kimberlite-PME interface, section Top-level ports. ``scan_en`` selects scan data at every flop and drives the test enable of every clock gate. There is no capture mode of its own. The ASAP7 scan flop (SDFH) has only an inverted output. The chain data inverts at every flop, and a chain of n flops returns its ``scan_in`` bit at ``scan_out`` inverted n times. Patterns must model that parity from the netlist.
+
+=======  ===========================================  ============  ============================  ==========================================
+chains   level                                        clock         flops a chain                 source
+=======  ===========================================  ============  ============================  ==========================================
+0 to 15  tiles, chains 4t to 4t+3 in ``u_tile<t>``    ``clk``       1,552, 1,552, 1,552, 1,550    record pme_tile-04
+16, 17   collector                                    ``clk``       9,262 each                    ``build/pme_collector/logs/4_place.log``
+18, 19   top                                          ``clk``       832, 831                      ``build/pme_engine/logs/4_place.log``
+20       top                                          ``ring_clk``  588                           ``build/pme_engine/logs/4_place.log``
+=======  ===========================================  ============  ============================  ==========================================
+
+The stitcher reports each chain's length in the placement log of its level, and the figures follow the netlist. The collector's chains set the shift time, 9,262 cycles or 92.6 us a load at 10 ns. The first stages of the reset synchronisers are not scanned, and no chain ends on a synchroniser's first stage. The project's scan shift simulation (``make LEVEL-scan``) has passed through every chain of the tile and the collector on earlier placed netlists, and has not been run at the top.
+
+Sign-off status
+---------------
+
+The engine is not signed off. ``signoff/pending`` lists each check that still fails with its figure and cause, and the README states the status. These open items concern integration:
+
+* Hold at ``m_axis_tready`` into the collector misses by 40.8 ps at SS and 29.1 ps at FF (record pme_engine-03). The path passes if the result DMA holds ``m_axis_tready`` that long past the engine's reference clock arrival. Otherwise it needs a new budget between the top and the collector.
+* In shift mode at FF, ``scan_in[0]`` and ``scan_in[4]`` miss hold into the tiles by 2.4 ps (record pme_engine-03).
+* The tile's last recorded sign-off missed setup at SS by 20.2 ps from ``txt_valid`` (record pme_tile-05).
+* DRC, LVS, antenna and static IR drop have not been run on the top (record pme_engine-03). Neither the merged GDS nor the drop split is verified. No flat timing result across the levels is recorded.
+* The engine's LEF and Liberty views are not produced from the final database.
