@@ -11,7 +11,7 @@ RESET_CASES := $(basename $(notdir $(wildcard tests/cases/reset_*.patch)))
 # gate models
 # the kit ships no Verilog for its cells, so they are written from the typical Liberty of every flavour into the build folder
 model_libs := $(foreach kind,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_*.lib*)))
-scan_models = $(CHECKS)/cells.v tb/macros/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/macros/fake*.sv))
+scan_models = $(CHECKS)/cells.v $(sort $(wildcard tb/macros/ICG*.sv)) $(sort $(wildcard tb/macros/fake*.sv))
 
 $(CHECKS)/cells.v: tools/sim.mk scripts/checks.mk
 	@mkdir -p $(@D)
