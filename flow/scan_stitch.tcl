@@ -91,6 +91,34 @@ proc first_stage {inst patterns} {
 
 # chains
 # each clock's flops are cut into strips along the strip axis, one a chain, in the order of the chain indexes;
+# a net that lost its last load: its buffer, inverter or tie driver goes with it, and so on back
+proc remove_dead_cone {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        return
+      }
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      if {![regexp {^(BUF|INV|HB|TIE)} [[$driver getMaster] getName]]} {
+        return
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # a chain starts at the flop nearest its scan_in pin, ends at the flop nearest its scan_out pin, and walks the
 # strip between them as a serpentine over bands that run across the line from head to tail;
 # the scan flops have only QN, so every flop passes its data on inverted and the shift test must expect that
@@ -165,21 +193,13 @@ dict for {clock indexes} $scan_chains {
     }
 
     # the scan output leaves its tie cell for the last flop
+    # synthesis drives the tied output through a buffer, so the dead cone goes back cell by cell to the tie,
+    # and no net keeps the port's name beside the port
     set out [$block findBTerm "scan_out\[$index\]"]
     set old [$out getNet]
     if {$old ne "NULL"} {
       $out disconnect
-      if {[llength [$old getBTerms]] == 0} {
-        foreach iterm [$old getITerms] {
-          set tie [$iterm getInst]
-          if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1} {
-            odb::dbInst_destroy $tie
-          }
-        }
-        if {[llength [$old getITerms]] == 0} {
-          odb::dbNet_destroy $old
-        }
-      }
+      remove_dead_cone $old
     }
     $out connect $previous
     puts "scan chain $index on $clock: [llength $insts] flops"
