@@ -208,7 +208,6 @@ module pme_collector (
   pme_collector_buffer u_buffer (
     .clk           (clk),
     .rst           (rst),
-    .scan_en       (scan_en),
     .reserve       (reserve),
     .room          (room),
     .write_valid   (write_valid),

@@ -1,7 +1,6 @@
 module pme_collector_buffer (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
   input  logic [2:0]   reserve,
   output logic         room,
   input  logic         write_valid,
@@ -43,8 +42,6 @@ module pme_collector_buffer (
   logic [63:0] skid_tdata;
   logic        skid_tuser;
   logic        skid_tlast;
-  logic        out_clk;
-  logic        skid_clk;
 
   // room for a full window, counting words still in formation
   assign room = (reserved <= 10'd508);
@@ -136,28 +133,20 @@ module pme_collector_buffer (
   assign out_load = m_axis_tvalid ? (pop && (skid_valid || forward)) : forward;
   assign skid_load = m_axis_tvalid && !skid_valid && !pop && forward;
 
-  pme_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    m_axis_tdata <= skid_valid ? skid_tdata : read_data;
+  // m_axis_tready reaches these registers as a plain enable, not through a clock gate, because its port budget
+  // leaves room for the hold delay that the path needs only when it ends at a leaf flop
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      m_axis_tdata <= skid_valid ? skid_tdata : read_data;
+    end
   end
 
-  pme_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_tdata <= read_data;
-    skid_tuser <= read_hv;
-    skid_tlast <= read_last;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_tdata <= read_data;
+      skid_tuser <= read_hv;
+      skid_tlast <= read_last;
+    end
   end
 
   always_ff @(posedge clk) begin
