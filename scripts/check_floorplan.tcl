@@ -37,8 +37,10 @@ set spec_spine_minimum 40.0
 set spec_aspect_target 2.5
 set spec_aspect_tolerance 0.1
 set spec_slvt_limit 0.35
+# the tile's scan pins stand on its north edge, which is the die edge in the engine, so that the chains' ends and the
+# engine's scan ports meet at the edge and the scan paths never cross the tile
 set spec_pin_sides [dict create \
-  pme_tile {{.* south}} \
+  pme_tile {{{^scan_(in|out)\[} north} {.* south}} \
   pme_collector {{^m_axis_ east} {{^scan_(in|out)\[} east} {.* west}} \
   pme_engine {{^s_axis_ west} {^m_axis_ east} {^ring_in_ north} {^ring_(clk|rst_n)$ north} {^ring_out_ south} {^clk$ north} {.* any}}]
 

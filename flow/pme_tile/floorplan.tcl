@@ -109,9 +109,9 @@ dict for {pair span} $channels {
 }
 
 # channels and clock pockets
-# the channels keep their rows but are blocked for placement, except a pocket beside each table clock pin that lies
-# far from the logic band, where the clock tree puts the buffer of that table; from the band the last wire would be
-# up to 100 um long and too slow for the clock slew limit
+# the channels are blocked for placement, except a pocket of rows beside each table clock pin that lies far from the
+# logic band; from the band the last wire to that pin would be up to 100 um long and too slow for the clock slew limit,
+# so the pocket holds the table's clock buffer and nothing else, and the place stage closes it like the channel
 set core_top [expr {$core_margin + $core_height}]
 set channel_bottom [expr {floor(($band_top - $core_margin) / $row_height) * $row_height + $core_margin}]
 dict for {pair span} $channels {

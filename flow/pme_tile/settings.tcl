@@ -25,7 +25,9 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # placement
-set place_density 0.62
+# with the pockets closed the cells fill 64% of the band's free sites before repair, which is the least density
+# that global placement accepts
+set place_density 0.64
 set write_data_buffer BUFx6f_ASAP7_75t_R
 
 # scan
@@ -41,7 +43,8 @@ set layer_adjustments {M2-M3 0.25 M4-M6 0.15}
 # a skew bound of 30 ps pads the ungated leaves to the depth of the gated ones, 11 buffers deep; at 60 ps the mean
 # arrival is 43 ps earlier, which cuts the clock variation that every port path pays, and fewer hold buffers follow
 set cts_max_skew 60
-set hold_margin 5
+# the place stage leaves one site of this width open in each clock pocket
+set memory_clock_buffer BUFx4f_ASAP7_75t_R
 # the packing selects miss setup from txt_keep at the mean clock, so their registers are clocked up to 30 ps
 # later, within the port-register bound of 5% of the period
 set port_skew_limit 30
