@@ -50,6 +50,9 @@ source flow/flop_vt.tcl
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
 source flow/port_buffers.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion.rpt
