@@ -172,3 +172,14 @@ DOC_RESOLUTION_pme_collector := 0.6
 doc-images: $(LEVELS:%=doc/images/%.png)
 
 .PHONY: doc-images
+
+# every level from a clean checkout to GDS, then each level's whole sign-off run, one at a time, and the own checks
+signoff: pme_tile-final pme_tile-views pme_collector-final pme_collector-views pme_engine-final
+	$(SIGNOFF) run signoff/pme_tile.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/pme_collector.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/pme_engine.toml -j $(THREADS)
+	$(MAKE) check-scan SCAN_STAGE=6_final
+	$(MAKE) check-equiv EQUIV_STAGE=6_final
+	$(MAKE) check-reset check-floorplan check-cases check-equiv-cases
+
+.PHONY: signoff
