@@ -50,8 +50,8 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=stalls +seed=3",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=nulls",
       "+test=long",
       "+test=burst",

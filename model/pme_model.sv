@@ -151,9 +151,12 @@ package pme_model_pkg;
             op_t op;
             op.kind = OP_CLEAR;
             pending.push_back(op);
-            for (int t = 0; t < TILES; t++)
+            for (int t = 0; t < TILES; t++) begin
+              for (int w = 0; w < 8; w++)
+                stage[t][w] = 0;
               for (int s = 0; s < SEGMENTS; s++)
                 segment[t][s] = 0;
+            end
           end
         end
         return;

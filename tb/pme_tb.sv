@@ -358,6 +358,36 @@ module pme_tb;
     ring_idle();
   endtask
 
+  // frames taken since both sides last cleared the queue pointers
+  int queue_base = 0;
+
+  // the clear holds the queue head, so the load behind it fills the queue; the padding
+  // puts that head at a read pointer that is a multiple of eight, where a wrong full
+  // flag would let later frames overwrite waiting ones
+  task automatic clear_at_queue_wrap();
+    int taken;
+    ring_idle();
+    taken = (master.frames_taken - queue_base) % 8;
+    repeat ((15 - taken) % 8)
+      master.write(ADDR_STATUS, 32'h0);
+    master.write(ADDR_CTRL, 32'h2);
+    literals.held_cleared();
+
+    // a distinct word in every staging register first, read back, so a lost or repeated frame shows
+    for (int t = 0; t < 4; t++)
+      for (int w = 0; w < 8; w++) begin
+        literals.held_stage[t][w] = tb_random::next();
+        master.write(ADDR_TILE + 16'(256 * t + w), literals.held_stage[t][w]);
+      end
+    for (int t = 0; t < 4; t++)
+      for (int w = 0; w < 8; w++)
+        master.read(ADDR_TILE + 16'(256 * t + w));
+
+    literals.load(master);
+    set_run(1);
+    ring_idle();
+  endtask
+
   task automatic stop_engine();
     set_run(0);
     wait_stopped();
@@ -376,6 +406,7 @@ module pme_tb;
     rst_n = 1;
     repeat (2) @(posedge clk);
     checking = 1;
+    queue_base = master.frames_taken;
     literals.held_after_reset();
     configure(1);
   endtask
@@ -486,6 +517,110 @@ module pme_tb;
     end
     sink_mode = SINK_READY;
     drain();
+    stop_engine();
+  endtask
+
+  // each literal whole, doubled, cut short, with one byte changed and partly in lower case
+  task automatic random_phrases(ref string chosen[$], input string alphabet, input string decoys);
+    text.phrases.delete();
+    foreach (chosen[i]) begin
+      string word;
+      string changed;
+      word = chosen[i];
+      text.phrases.push_back(word);
+      text.phrases.push_back({word, word});
+      if (word.len() > 1) begin
+        text.phrases.push_back(word.substr(0, word.len() - 2));
+        changed = word;
+        changed[tb_random::below(word.len())] = alphabet[tb_random::below(alphabet.len())];
+        text.phrases.push_back(changed);
+        changed = word;
+        for (int j = 0; j < word.len(); j++)
+          if (tb_random::chance(30))
+            changed[j] = word[j] | 8'h20;
+        text.phrases.push_back(changed);
+      end
+      if (decoys.len() > 0) begin
+        changed = word;
+        changed[tb_random::below(word.len())] = decoys[tb_random::below(decoys.len())];
+        text.phrases.push_back(changed);
+      end
+    end
+  endtask
+
+  task automatic random_text(ref string chosen[$], input string alphabet);
+    source_gap_percent = 20;
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = 40 + tb_random::below(40);
+    text.mixed_records(30, 40, 300, alphabet, 25);
+    wait_text_sent();
+    source_gap_percent = tb_random::below(30);
+    sink_mode = SINK_BURSTS;
+    text.every_lane(chosen, 30);
+    wait_text_sent();
+    source_gap_percent = 5;
+    sink_mode = SINK_READY;
+    text.every_cut(chosen, 30);
+    drain(100000);
+  endtask
+
+  task automatic test_random();
+    string chosen[$];
+    string alphabet;
+    string decoys;
+    bit [63:0] starts[4];
+
+    // every tile full of random literals, some bytes sharing a class
+    alphabet = "ABCDEFGHIJKL";
+    literals.clear();
+    for (int t = 0; t < 4; t++) begin
+      literals.random_starts(starts[t]);
+      literals.random_layout(t, starts[t], alphabet, chosen);
+      for (int i = t % 3; i < alphabet.len(); i += 3)
+        literals.share_class(t, alphabet[i] | 8'h20, alphabet[i]);
+    end
+    random_phrases(chosen, alphabet, "");
+    sink_mode = SINK_RANDOM;
+    power_on();
+    random_text(chosen, alphabet);
+
+    // every row is set before the clear and the new set leaves the decoy bytes' rows
+    // at zero, so a row that the clear misses gives false hits; the new layout chains
+    // every segment boundary that the first one did not
+    stop_engine();
+    literals.fill_rows();
+    literals.load(master);
+    ring_idle();
+    alphabet = "GHIJKLMNOPQR";
+    decoys = "#$%&";
+    literals.clear();
+    chosen.delete();
+    for (int t = 0; t < 4; t++) begin
+      for (int i = 0; i < decoys.len(); i++)
+        void'(literals.class_of(t, decoys[i]));
+      literals.random_layout(t, ~starts[t] | 64'd1, alphabet, chosen);
+      for (int i = (t + 1) % 3; i < alphabet.len(); i += 3)
+        literals.share_class(t, alphabet[i] | 8'h20, alphabet[i]);
+    end
+    random_phrases(chosen, alphabet, decoys);
+    clear_at_queue_wrap();
+    random_text(chosen, alphabet);
+
+    // one-byte literals: every literal at every lane, among a varying number of other hits
+    stop_engine();
+    alphabet = "ABCDEFGHIJKLMNOP";
+    literals.clear();
+    for (int t = 0; t < 4; t++)
+      for (int s = 0; s < 64; s++) begin
+        void'(literals.add(t, s, $sformatf("%c", alphabet[tb_random::below(alphabet.len())])));
+        if (tb_random::chance(30))
+          literals.add_choice(t, 8 * s, alphabet[tb_random::below(alphabet.len())]);
+      end
+    configure(1);
+    sink_mode = SINK_RANDOM;
+    sink_ready_percent = 90;
+    text.lane_beats(400, alphabet);
+    drain(100000);
     stop_engine();
   endtask
 
@@ -603,6 +738,22 @@ module pme_tb;
     $display("FIGURE burst_text_gbps %0.3f", gbps);
     if (gbps < 8.8)
       tb_log::fail($sformatf("the burst pattern runs at %0.3f GB/s, below 8.8", gbps));
+
+    // 0.75 words a beat for 3,200 beats, more than the event buffer can absorb unless it drains a word every cycle
+    measured_beats = 0;
+    measure_first = -1;
+    measure_last = -1;
+    for (int record = 0; record < 200; record++) begin
+      byte unsigned bytes[$];
+      for (int b = 0; b < 16; b++)
+        text.append(bytes, b % 2 ? "zzzzzzzz" : "Xzzzzzzz");
+      text.bytes(bytes, 1, 0, 1);
+    end
+    drain();
+    gbps = 8.0 * measured_beats / ((measure_last - measure_first + 1) * period_ns);
+    $display("sustained: %0d beats in %0d cycles, %0.3f GB/s", measured_beats, measure_last - measure_first + 1, gbps);
+    if (gbps < 8.8)
+      tb_log::fail($sformatf("0.75 words a beat runs at %0.3f GB/s, below 8.8", gbps));
     stop_engine();
   endtask
 
@@ -668,6 +819,7 @@ module pme_tb;
       repeat (1 + 3 * i) @(posedge ring_clk);
       #(1.1);
       ring_rst_n = 1;
+      queue_base = master.frames_taken;
       master.request_queue.delete();
       master.next_send = 0;
       master.pass_queue.delete();
@@ -680,6 +832,12 @@ module pme_tb;
       master.read(ADDR_TILE + 16'h0003);
       ring_idle();
     end
+    drain();
+
+    // a clear and reload with the queue filling from the pointers that the ring reset left
+    stop_engine();
+    clear_at_queue_wrap();
+    text.records(10, 40, 200, 30, 10);
     drain();
     stop_engine();
     read_register(ADDR_RECORD, data);
@@ -781,6 +939,24 @@ module pme_tb;
     text.records(6, 60, 120, 40, 0);
     drain();
 
+    // stops right behind a lone beat with hits, with a RECORD and a CLASS write waiting for the drain
+    sink_mode = SINK_READY;
+    for (int i = 0; i < 16; i++) begin
+      source_gap_percent = 92;
+      repeat (40)
+        text.string_beat("ERR 404 ", 8'hFF, 0);
+      repeat (20 + tb_random::below(200)) @(posedge clk);
+      set_run(0);
+      master.write(ADDR_RECORD, 32'(1000 * i));
+      master.write(ADDR_CLASS + 16'h45, {8'd0, literals.held_class[8'h45]});
+      ring_idle();
+      set_run(1);
+      ring_idle();
+    end
+    source_gap_percent = 0;
+    text.beat(0, 8'h00, 1);
+    drain();
+
     // clear, then no hits until a reload
     stop_engine();
     master.write(ADDR_CTRL, 32'h2);
@@ -859,6 +1035,7 @@ module pme_tb;
     case (test_name)
       "workload": test_workload();
       "stalls": test_stalls();
+      "random": test_random();
       "nulls": test_nulls();
       "long": test_long();
       "burst": test_burst();

@@ -607,6 +607,56 @@ package pme_tb_pkg;
       want_row[t][class_of(t, value)][position] = 1;
     endfunction
 
+    // first segments of literals one to five segments long
+    // the result is an output, because a 64-bit return value built in this loop comes back as 0 in Verilator 5.046
+    function void random_starts(output bit [63:0] starts);
+      int s;
+      starts = 0;
+      s = 0;
+      while (s < 64) begin
+        starts[s] = 1;
+        s += 1 + tb_random::below(5);
+      end
+    endfunction
+
+    // a literal from each start to the next, with a random end offset and a second byte at a few positions
+    function void random_layout(int t, bit [63:0] starts, string alphabet, ref string chosen[$]);
+      int s;
+      s = 0;
+      while (s < 64) begin
+        int next;
+        int length;
+        string text;
+        next = s + 1;
+        while (next < 64 && !starts[next])
+          next++;
+        length = 8 * (next - s - 1) + 1 + tb_random::below(8);
+        // one-byte literals hit nearly every beat of such text, so most become longer
+        if (length < 3 && tb_random::chance(80))
+          length = 3 + tb_random::below(6);
+        text = "";
+        for (int j = 0; j < length; j++)
+          text = $sformatf("%s%c", text, alphabet[tb_random::below(alphabet.len())]);
+        void'(add(t, s, text));
+        for (int j = 0; j < length; j++)
+          if (tb_random::chance(8))
+            add_choice(t, 8 * s + j, alphabet[tb_random::below(alphabet.len())]);
+        chosen.push_back(text);
+        s = next;
+      end
+    endfunction
+
+    function void share_class(int t, byte unsigned value, byte unsigned other);
+      want_class[value][6*t +: 6] = class_of(t, other);
+    endfunction
+
+    // every bit of every row, so that a row which a later clear misses shows in matching
+    function void fill_rows();
+      for (int t = 0; t < 4; t++)
+        for (int c = 0; c < 64; c++)
+          want_row[t][c] = '1;
+    endfunction
+
     function void remove(int t, int first_segment, int segments);
       for (int c = 0; c < 64; c++)
         for (int p = 8 * first_segment; p < 8 * (first_segment + segments); p++)
@@ -615,10 +665,13 @@ package pme_tb_pkg;
         want_segment[t][s] = 0;
     endfunction
 
+    // the clear also zeroes the staging words
     function void held_cleared();
       for (int b = 0; b < 256; b++)
         held_class[b] = 0;
       for (int t = 0; t < 4; t++) begin
+        for (int w = 0; w < 8; w++)
+          held_stage[t][w] = 0;
         for (int c = 0; c < 64; c++)
           held_row[t][c] = 0;
         for (int s = 0; s < 64; s++)
@@ -627,9 +680,6 @@ package pme_tb_pkg;
     endfunction
 
     function void held_after_reset();
-      for (int t = 0; t < 4; t++)
-        for (int w = 0; w < 8; w++)
-          held_stage[t][w] = 0;
       held_cleared();
     endfunction
 
@@ -685,6 +735,11 @@ package pme_tb_pkg;
 
     function byte unsigned noise();
       return 8'h21 + tb_random::below(94);
+    endfunction
+
+    // no literal set gives these bytes a class
+    function byte unsigned junk();
+      return 8'h80 + tb_random::below(128);
     endfunction
 
     function void beat(bit [63:0] data, bit [7:0] keep, bit last, bit probe = 0, bit measure = 0);
@@ -754,6 +809,126 @@ package pme_tb_pkg;
             text.delete();
           end
         end
+    endfunction
+
+    // the given valid bytes in random lanes, noise in the others
+    function void scattered(ref byte unsigned valid[$], input bit last);
+      bit [63:0] data;
+      bit [7:0] keep;
+      int index;
+      keep = 0;
+      while ($countones(keep) < valid.size())
+        keep[tb_random::below(8)] = 1;
+      data = 0;
+      index = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (keep[k]) begin
+          data[8*k +: 8] = valid[index];
+          index++;
+        end else begin
+          data[8*k +: 8] = noise();
+        end
+      end
+      beat(data, keep, last);
+    endfunction
+
+    // the literal cut before byte `cut`: the first part ends in packed slot `slot` of a beat
+    // that junk fills up (and a whole junk beat follows slot 7), and the rest opens the next
+    // beat, so no hit may follow
+    function void split(string literal, int cut, int slot, int sparse_percent);
+      byte unsigned text[$];
+      byte unsigned valid[$];
+      int ahead;
+      int count;
+      ahead = cut > slot + 1 ? cut - slot - 1 : 0;
+      for (int j = 0; j < ahead; j++)
+        text.push_back(literal[j]);
+      if (ahead > 0)
+        bytes(text, 0, sparse_percent);
+      for (int j = cut; j < slot + 1; j++)
+        valid.push_back(junk());
+      for (int j = ahead; j < cut; j++)
+        valid.push_back(literal[j]);
+      count = slot == 7 ? 8 : slot + 2 + tb_random::below(7 - slot);
+      while (valid.size() < count)
+        valid.push_back(junk());
+      scattered(valid, 0);
+      if (slot == 7) begin
+        valid.delete();
+        repeat (1 + tb_random::below(8))
+          valid.push_back(junk());
+        scattered(valid, 0);
+      end
+      text.delete();
+      for (int j = cut; j < literal.len(); j++)
+        text.push_back(literal[j]);
+      repeat (1 + tb_random::below(4))
+        text.push_back(junk());
+      bytes(text, 0, sparse_percent);
+    endfunction
+
+    // every cut of every literal, with the first part ending in each slot in turn
+    function void every_cut(ref string chosen[$], input int sparse_percent);
+      int count;
+      count = 0;
+      foreach (chosen[i]) begin
+        int turn;
+        turn = tb_random::below(8);
+        for (int cut = 1; cut < chosen[i].len(); cut++) begin
+          split(chosen[i], cut, (cut - 1 + turn) % 8, tb_random::chance(30) ? sparse_percent : 0);
+          count++;
+          if (count % 6 == 0) begin
+            byte unsigned valid[$];
+            repeat (tb_random::below(3))
+              valid.push_back(junk());
+            scattered(valid, 1);
+          end
+        end
+      end
+      beat(0, 8'h00, 1);
+    endfunction
+
+    // records of literal pieces and the literals' own bytes, some in lower case
+    function void mixed_records(int count, int min_bytes, int max_bytes, string alphabet, int sparse_percent);
+      for (int r = 0; r < count; r++) begin
+        byte unsigned text[$];
+        int length;
+        length = min_bytes + tb_random::below(max_bytes - min_bytes + 1);
+        while (text.size() < length) begin
+          int pick;
+          pick = tb_random::below(100);
+          if (pick < 45 && phrases.size() > 0) begin
+            append(text, phrases[tb_random::below(phrases.size())]);
+          end else if (pick < 75) begin
+            repeat (1 + tb_random::below(6))
+              text.push_back(alphabet[tb_random::below(alphabet.len())]);
+          end else if (pick < 90) begin
+            repeat (1 + tb_random::below(4))
+              text.push_back(alphabet[tb_random::below(alphabet.len())] | 8'h20);
+          end else begin
+            text.push_back(tb_random::chance(50) ? 8'h20 : junk());
+          end
+        end
+        bytes(text, 1, tb_random::chance(40) ? sparse_percent : 0);
+      end
+    endfunction
+
+    // random letters in full beats, beats with a null lane or two, and beats with one lane or the upper lanes alone
+    function void lane_beats(int count, string alphabet);
+      for (int i = 0; i < count; i++) begin
+        bit [63:0] data;
+        bit [7:0] keep;
+        case (tb_random::below(5))
+          0: keep = 8'(tb_random::next());
+          1: keep = 8'd1 << tb_random::below(8);
+          2: keep = (8'(tb_random::next()) & 8'hF0) | (8'd1 << (4 + tb_random::below(4)));
+          3: keep = 8'hFF;
+          default: keep = ~((8'd1 << tb_random::below(8)) | (8'd1 << tb_random::below(8)));
+        endcase
+        for (int k = 0; k < 8; k++)
+          data[8*k +: 8] = alphabet[tb_random::below(alphabet.len())];
+        beat(data, keep, i == count - 1 || tb_random::chance(10));
+      end
     endfunction
 
     // log lines with bursts of hits
