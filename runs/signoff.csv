@@ -1,0 +1,16 @@
+name,figure,value
+pme_collector,bench_burst_text_gbps,8.889
+pme_collector,bench_first_event_cycles,18
+pme_collector,bench_text_gbps,8.889
+pme_collector,cell_area_um2,10381
+pme_collector,core_area_um2,16557
+pme_collector,die_area_um2,17386.2
+pme_collector,excepted_endpoints,0
+pme_collector,exceptions,2
+pme_collector,hold_slack_ns,0.011299
+pme_collector,period_ns,0.9
+pme_collector,power_mw,36.6782
+pme_collector,setup_slack_ns,0.02866
+pme_collector,synth_cells,41319
+pme_collector,timed_endpoints,74894
+pme_collector,wire_length_um,456397
