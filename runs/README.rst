@@ -19,6 +19,21 @@ top, scan ports beside partition pins      6f54011   placement     +56.4     0  
 top, partitions balanced on the tree       6f54011   clock tree    +5.5      0          -33.3      --        --     --           pme_engine-02-clock-tree
 top, route (sign-off subset)               6f54011   final         +3.3      0          -40.8      0         0      2,290 um2    pme_engine-03-route
 top, on the metadata copies                8ee7950   final         -18.1     --         -21.2      0         0      --           this table
+top, ready path buffered (sign-off slack)  863bc48   final         +11.9     0          +3.0       0         0      2,282 um2    this table
 =========================================  ========  ============  ========  =========  =========  ========  =====  ===========  ==================================
 
 The last top row is the flow's own extraction: its setup misses are scan outputs of the tiles behind hold buffers that the route stage added, which sign-off's extraction met on the previous database, and its hold miss is ``m_axis_tready`` into the collector (see the pending list).
+
+Sign-off's own figures for the collector's whole run stand in ``runs/signoff.csv`` and its record ``pme_collector-01-signoff``; the top's last row is sign-off's slack check alone (42 of 42 items).
+
+Hold buffers (design review R13), from the flow's logs of the final databases:
+
+==============  ===============  ================  ======
+level           after the tree   at global route   total
+==============  ===============  ================  ======
+pme_tile        250              332               582
+pme_collector   4,466            824               5,290
+pme_engine      537              629               1,166
+==============  ===============  ================  ======
+
+The tile stays near the 500 that the plan budgets, because the staging register's hold check to the table write data moves by one cycle. Most of the collector's are on scan links and hit-queue data between leaves behind different clock gates.
