@@ -84,7 +84,7 @@ Review of the plan
      - The 32-bit record number and the 24-bit end offset had no stated behaviour at their limits.
      - minor
      - The record number starts from a value loaded over the ring and wraps, and the end offset saturates at 2^24-1.
-     - ``+test=counters`` (wrap), an RTL assertion (saturation)
+     - ``+test=counters`` (wrap); the collector's unit bench from a byte count just below the limit (saturation)
 
 Second review
 -------------

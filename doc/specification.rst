@@ -436,11 +436,12 @@ run                        covers
 ``+test=stalls``           random source gaps and sink stalls, including 1-0-1 patterns on ``m_axis_tready``
 ``+test=nulls``            sparse ``tkeep`` inside a record, a beat with ``tkeep`` 0, an empty and a one-byte record
 ``+test=long``             a full tile of 64 eight-byte literals, one 512-byte literal, a 20-byte literal over three segments, a 256-hit beat with the sink stalled
-``+test=burst``            eight adjacent beats of 16 hits, then 152 quiet beats, at least 8.8 GB/s
+``+test=burst``            eight adjacent beats of 16 hits, then 152 quiet beats, and a phase at 0.75 words a beat, each at least 8.8 GB/s
 ``+test=core_reset``       ``rst_n`` pulses of 1, 5 and 20 cycles in mid-traffic, a read lost to a core reset, a frame and a beat in the first cycle after the reset
-``+test=ring_reset``       ``ring_rst_n`` alone while text flows, the first frame after it
+``+test=ring_reset``       ``ring_rst_n`` alone while text flows, the first frame after it, a clear and reload after it
 ``+test=control``          stop then table writes, a write with ``run`` set, a reload mid-record, refusals and ``restart``, the clear
 ``+test=counters``         a record-number wrap from a loaded start value
+``+test=random``           two seeds: random literals of 1 to 40 bytes in all four tiles chaining across every segment boundary, every literal ending in every lane and across beat cuts, every table row set and cleared, then reloaded
 =========================  ==========================================================================================
 
-Two rules are held by assertions in the RTL. The staging register is never loaded at a table write, which every run checks, and the end offset saturates at 2^24-1, which no run reaches in its time. The project's own scripts add a scan shift simulation through every chain, a four-state simulation in which no control output is unknown after reset, and flat timing across the levels.
+The staging register is never loaded at a table write, which an assertion in the RTL checks in every run. The end offset's saturation at 2^24-1 needs over two million beats in one record, which no run of the top-level bench reaches in its time; the collector's unit bench shows it by starting a record from a byte count just below the limit. The project's own scripts add a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset. Flat timing across the levels has no script yet and stands in the pending list.
