@@ -106,7 +106,7 @@ Second review
    * - S2
      - With the ``clk`` pin at the west edge, about 310 ps of trunk to the collector and 100 ps of its tree used up the 423 ps event output budget (900 - 450 - 27) before the register's clock to output.
      - serious
-     - ``clk`` enters at mid-die on the north edge between the north tiles. The stage 1 input register and the collector's output register are clocked from early taps, and clock latency is counted in the port budgets.
+     - ``clk`` enters at mid-die on the north edge between the north tiles, and the port budgets are met as the sign-off timing counts them, from the mean clock arrival. The early-tap port registers are not built, because the sign-off timing wants port registers near the mean arrival, so the budget measured from the pin stays open.
      - top floorplan (pin sides in the floorplan rules check), clock tree synthesis, flat timing of ``m_axis_`` from the ``clk`` pin
    * - S3
      - With a hit queue of four entries, eight adjacent beats of 16 hits followed by 152 quiet beats stalled the text, which fell to 8.42 GB/s.

@@ -259,7 +259,7 @@ Inside a tile the sixteen table macros stand in two rows of eight, in pairs whos
 
 The ``clk`` pin is on the north edge at mid-die, in the channel between the two north tiles. A trunk runs down that channel to the spine and branches east and west along it, and all partition clock pins see one latency. The top's own registers are balanced to the partitions' insertion delay from their timing views, and the SRAM clock pins are hung on the register tree after the tree is built.
 
-The port registers at both edges are clocked from early taps of the trunk, ahead of the balancing delay. In the top these are the stage 1 input register and the front end's ``adv`` copy that drives ``s_axis_tready``. In the collector they are the output register and the register that captures ``m_axis_tready``, clocked from the first buffer after the collector's clock pin. These registers load only from registers and drive only ports, and the setup time that the earlier clock costs on their inputs falls on short paths. The sign-off timing expects the registers on port paths near the mean clock arrival. These registers are therefore listed in the sign-off configuration as clocked apart for pin timing, with the event output budget below as the reason.
+The port registers at both edges are balanced with the other registers, within 5 ps of the mean clock arrival at SS (runs/pme_engine-02), because the sign-off timing counts the port budgets from that mean arrival and wants the registers on port paths near it. The early taps worked out below are therefore not built. Timed from the mean arrival, the event outputs and ``s_axis_tready`` meet their budgets at the top. Timed from the ``clk`` pin, as an integrator timing against the pin would, they do not, because the top's tree reaches its registers 414 to 915 ps after the pin; this stays open in the pending list.
 
 Power
 -----
@@ -380,7 +380,7 @@ mid-die, north     balanced tree           320 ps   425 ps        -2 ps
 mid-die, north     early tap               240 ps   341 ps        82 ps
 =================  ======================  =======  ============  ===============
 
-Only the pin at mid-die with an early tap closes, which is why the ``clk`` pin is on the north edge and the port registers are clocked apart. ``s_axis_tready`` has 900 - 360 - 27 = 513 ps and is driven from the early tap in the front-end column, which leaves about 160 ps. For the inputs the latency of the capturing register adds to the time allowed, and their setup budgets do not bind. Hold at the ports is judged from the mean clock arrival with the minimum delays of 0, as the sign-off timing judges it.
+Only the pin at mid-die with an early tap closes against the pin, which is why the ``clk`` pin is on the north edge. The early tap is not built (see Floorplan and clocking), so the budgets hold only as the sign-off timing counts them, from the mean clock arrival. ``s_axis_tready`` has 900 - 360 - 27 = 513 ps and would be driven from an early tap in the front-end column. For the inputs the latency of the capturing register adds to the time allowed, and their setup budgets do not bind. Hold at the ports is judged from the mean clock arrival with the minimum delays of 0, as the sign-off timing judges it.
 
 The sign-off timing counts port budgets from the mean clock arrival of the level's registers, which credits the outputs with that latency. The project's flat timing run therefore also times ``m_axis_`` and ``s_axis_tready`` from the ``clk`` pin, against 423 ps and 513 ps.
 
