@@ -47,7 +47,13 @@ The miss is on the slew of the ``scan_en`` tree, at most 2.3 ps over the 320 ps 
 
    fail slew/func/SS: 29 pins over; worst load_slew6197/A 0.3223 ns (at most 0.32), g_state_gate[4].u_gate.u_icg/SE 0.3221 ns (at most 0.32)
 
-The flow's repair sees these pins within the limit on its own extraction, so the fix is a slew margin in repair on that tree; it stands in the pending list until the next run. The run before this one, on the previous database, had failed structure on the four scan outputs (each with a second driver left by the stitcher), which this run passes.
+Repair leaves the ``scan_en`` tree alone, because the functional constraints hold ``scan_en`` at 0 by case analysis. A trial that gave repair on the global routes a 10% slew margin changed the buffering and left one pin worse, which shows that margin alone is not the fix:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst g_output_gate[3].u_gate.u_icg/SE 0.3499 ns (at most 0.32)
+
+The trial was not kept. The tree needs a buffer tree of its own, built and sized without the case analysis, and the miss stands in the pending list until then. The run before this one, on the previous database, had failed structure on the four scan outputs (each with a second driver left by the stitcher), which this run passes.
 
 ==============================  ============  ==========================
 figure                          measured      limit
