@@ -84,3 +84,18 @@ if {![info exists skip_platform_read]} {
     }
   }
 }
+
+# electrical repair with the scan enable free
+# both modes hold scan_en constant, and repair leaves a constant net alone, so the enable's tree would get no
+# buffering; the constant is lifted while repair runs. The margin covers the step from estimated to extracted wires,
+# which left the enable's tree up to 2.3 ps over the slew limit after routing
+proc repair_design_scan_free {} {
+  set enable [get_ports -quiet scan_en]
+  if {[llength $enable]} {
+    unset_case_analysis $enable
+  }
+  repair_design -slew_margin 5
+  if {[llength $enable]} {
+    set_case_analysis 0 $enable
+  }
+}

@@ -129,7 +129,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # setup, then hold at both corners
-repair_design
+repair_design_scan_free
 repair_timing -setup -repair_tns 100
 source flow/flop_vt.tcl
 set cells_before [llength [$block getInsts]]

@@ -23,7 +23,7 @@ source flow/scan_stitch.tcl
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design_scan_free
 detailed_placement
 
 # timing repair
