@@ -2,31 +2,31 @@ name,figure,value
 pme_collector,bench_burst_text_gbps,8.889
 pme_collector,bench_first_event_cycles,18
 pme_collector,bench_text_gbps,8.889
-pme_collector,cell_area_um2,10381
+pme_collector,cell_area_um2,10332.4
 pme_collector,core_area_um2,16557
 pme_collector,die_area_um2,17386.2
 pme_collector,excepted_endpoints,0
 pme_collector,exceptions,2
-pme_collector,hold_slack_ns,0.011299
+pme_collector,hold_slack_ns,0.007376
 pme_collector,period_ns,0.9
-pme_collector,power_mw,36.6782
-pme_collector,setup_slack_ns,0.02866
+pme_collector,power_mw,36.3084
+pme_collector,setup_slack_ns,0.013131
 pme_collector,synth_cells,41319
 pme_collector,timed_endpoints,74894
-pme_collector,wire_length_um,456397
+pme_collector,wire_length_um,457259
 pme_tile,bench_burst_text_gbps,8.889
 pme_tile,bench_first_event_cycles,18
 pme_tile,bench_text_gbps,8.889
-pme_tile,cell_area_um2,4236.58
+pme_tile,cell_area_um2,4231.16
 pme_tile,core_area_um2,43667.2
 pme_tile,die_area_um2,44703.9
 pme_tile,excepted_endpoints,8192
 pme_tile,exceptions,4
-pme_tile,hold_slack_ns,0.012975
+pme_tile,hold_slack_ns,0.009534
 pme_tile,multicycles,1
 pme_tile,period_ns,0.9
-pme_tile,power_mw,111.616
-pme_tile,setup_slack_ns,0.030284
+pme_tile,power_mw,111.993
+pme_tile,setup_slack_ns,0.022489
 pme_tile,synth_cells,19284
 pme_tile,timed_endpoints,33882
-pme_tile,wire_length_um,907411
+pme_tile,wire_length_um,908947
