@@ -1,9 +1,10 @@
 # event ready into the collector
-# the collector's ready path is short and its clock pin is delayed to balance its registers with the top's, so sign-off
-# saw this one path miss hold by 12.7 ps at FF while it kept 52 ps of setup at SS; repair on the global routes leaves
-# it, so one buffer goes in front of the collector's pin, and the port's own buffer takes the RVT flavour, which
-# together add about 17 ps at FF for about 40 ps at SS
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins u_collector/m_axis_tready] \
+# the collector's ready pin asks for about 140 ps of hold at FF and 55 ps of setup at SS, which leaves the top's part
+# of the path a window of about 15 ps between hold at FF and setup at SS. Repair on the global routes leaves the
+# path alone, so one buffer goes in front of the collector's pin and the port's own buffer takes the RVT flavour.
+# On sign-off's extraction of the routed top, an RVT BUFx2 there gave -0.1 ps of setup and +10.6 ps of hold, and
+# an LVT BUFx3 gives +11.3 ps and +7.0 ps, the best balance of the flavours and sizes tried
+insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -load_pins [get_pins u_collector/m_axis_tready] \
   -buffer_name ready_hold -net_name ready_hold
 set ready_pin [[ord::get_db_block] findITerm u_collector/m_axis_tready]
 set ready_buffer [[[$ready_pin getNet] getFirstOutput] getInst]
