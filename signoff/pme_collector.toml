@@ -77,3 +77,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; functional operation holds scan_en at 0"
+
+# idle is checked at the collector's own pins, because the top holds its stopped status back for
+# four cycles after each beat and three after idle, which hides a short false idle
+[[extra_bench]]
+top = "pme_collector_idle_tb"
+files = ["tb/unit/pme_collector_idle_tb.sv"]
+timescale = "1ns/1ps"

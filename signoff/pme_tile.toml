@@ -90,3 +90,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; functional operation holds scan_en at 0"
+
+# the top's collector reads hit_lane only as a count of the valid lanes below it, which hides the lane
+# of a hit on a beat's first valid byte, so the tile's own bench checks hit_lane at its pins
+[[extra_bench]]
+top = "pme_tile_unit_tb"
+files = ["tb/unit/pme_tile_unit_tb.sv"]
+timescale = "1ns/1ps"

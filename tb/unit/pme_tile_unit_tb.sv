@@ -446,6 +446,25 @@ module pme_tile_unit_tb;
     random_text(2000);
     drain();
 
+    // a one-byte literal in every segment, each hit by the first valid byte of a beat in every lane
+    run_clear();
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      accept = '{one(segment)};
+      add_literal(segment, accept);
+    end
+    load_tables();
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [7:0] keep;
+        logic [47:0] random_codes;
+        keep = (8'($urandom) & ~((8'd2 << lane) - 8'd1)) | (8'd1 << lane);
+        random_codes = {$urandom, $urandom};
+        random_codes[6*lane +: 6] = 6'(segment);
+        cycle(1'b1, 1'b1, keep, 1'b0, random_codes);
+      end
+    end
+    drain();
+
     // clear while text is stopped, then nothing hits
     run_clear();
     random_text(200);
