@@ -44,6 +44,36 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through its own reset synchroniser"
 
+# clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_handshake.ack", "u_control.u_handshake.req", "u_station.u_handshake.ack", "u_station.u_handshake.req"]
+reason = "request and acknowledge of the reset handshake, each held until the other domain answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue.write_gray", "u_queue.read_gray"]
+gated_by = ["u_station.u_handshake.state", "u_control.u_handshake.state"]
+reason = "Gray-coded pointers of the ring queue; the synchronisers are cleared from their own domain's reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue.response_toggle"]
+gated_by = ["u_station.u_handshake.state"]
+reason = "toggle that marks a new read response; the synchroniser is cleared from the ring side's reset handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_queue.entries"]
+to = ["u_queue.head_entry"]
+reason = "queue words, read only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_queue.response_hold"]
+to = ["u_station.response_word"]
+reason = "read response, held from its toggle until the synchronised toggle has been seen"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
