@@ -178,8 +178,9 @@ signoff: pme_tile-final pme_tile-views pme_collector-final pme_collector-views p
 	$(SIGNOFF) run signoff/pme_tile.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/pme_collector.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/pme_engine.toml -j $(THREADS)
+	$(MAKE) check-flat-timing FLAT_SOURCE=signoff
 	$(MAKE) check-scan SCAN_STAGE=6_final
 	$(MAKE) check-equiv EQUIV_STAGE=6_final
-	$(MAKE) check-reset check-floorplan check-cases check-equiv-cases
+	$(MAKE) check-reset check-floorplan check-cases check-equiv-cases check-flat-timing-case
 
 .PHONY: signoff

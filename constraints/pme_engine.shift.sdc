@@ -25,8 +25,15 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports m_axis_*]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# a flat run of both levels names the reference pins that the top alone gives, so that the budgets count from the
+# same register as at sign-off and not from the mean of the partitions' registers too
+if {[info exists ::flat_reference]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::flat_reference clk]]]
+  set ring [list -clock ring_clk -reference_pin [get_pins [dict get $::flat_reference ring_clk]]]
+} else {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # ports on the core clock
 set core_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]

@@ -59,6 +59,7 @@ step equivalence-cases make check-equiv-cases EQUIV_STAGE=6_final
 step scan make check-scan SCAN_STAGE=6_final
 step scan-cases make check-scan-cases
 step reset make check-reset check-reset-cases
+step flat-timing-case make check-flat-timing-case
 step floorplan make check-floorplan
 
 wait $function_pid

@@ -1,0 +1,216 @@
+# flat timing of the whole engine across both levels, with each level's extracted parasitics
+# usage from the project root: make check-flat-timing (the place-and-route tool runs it, see tools/README.rst)
+#   FLAT_SOURCE=signoff (default) reads what the whole sign-off runs wrote: build/signoff/NAME/layout/final.v and
+#     build/signoff/NAME/parasitics/CORNER.spef for each level
+#   FLAT_SOURCE=flow reads the flow's own 6_final.v and 6_final.spef (one extraction for both corners)
+#   FLAT_CASE=FILE is sourced after the constraints, to show the check failing on a bad input
+#   FLAT_OUT=DIR takes the reports (default build/flat_timing)
+# Each mode and corner is timed in a session of its own, with one corner's libraries loaded, as sign-off times a level.
+# The check fails on negative setup or hold slack, on a missing file or an unread figure. Figures are in ps.
+
+set modes {func shift}
+set corners {ss ff}
+set partitions {u_tile0 pme_tile u_tile1 pme_tile u_tile2 pme_tile u_tile3 pme_tile u_collector pme_collector}
+set levels {pme_tile pme_collector pme_engine}
+set source [expr {[info exists ::env(FLAT_SOURCE)] ? $::env(FLAT_SOURCE) : "signoff"}]
+set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat_timing"}]
+
+proc level_files {level corner} {
+  global source
+  set tag [dict get {ss SS tt TT ff FF} $corner]
+  switch $source {
+    signoff { return [list build/signoff/$level/layout/final.v build/signoff/$level/parasitics/$tag.spef] }
+    flow { return [list build/$level/6_final.v build/$level/6_final.spef] }
+    default { error "FLAT_SOURCE is signoff or flow, not $source" }
+  }
+}
+
+# driver: one session for each mode and corner, then the verdict
+if {![info exists ::env(FLAT_MODE)]} {
+  file mkdir $out
+  set failed 0
+  set rows {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set log $out/$mode-$corner.log
+      set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+      set status [catch {exec env FLAT_MODE=$mode FLAT_CORNER=$corner LEVEL=pme_engine BUILD_DIR=build/pme_engine BLOCKS= \
+        CORNER=$corner [info nameofexecutable] -exit -no_init -no_splash -threads $threads [info script] > $log 2>@1} message]
+      set row ""
+      if {![catch {open $log} channel]} {
+        foreach line [split [read $channel] \n] {
+          if {[string match "flat $mode $corner *" $line]} { set row $line }
+        }
+        close $channel
+      }
+      if {$status || $row eq ""} {
+        puts "flat $mode $corner: FAIL, the session did not finish (see $log)"
+        set failed 1
+        continue
+      }
+      puts $row
+      lappend rows $row
+      if {[string match "* FAIL*" $row]} { set failed 1 }
+    }
+  }
+  set channel [open $out/summary.txt w]
+  puts $channel [join $rows \n]
+  close $channel
+  puts [expr {$failed ? "flat timing: FAIL" : "flat timing: PASS"}]
+  exit $failed
+}
+
+# one session
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+source flow/common.tcl
+
+foreach level $levels {
+  lassign [level_files $level $corner] netlist($level) spef($level)
+  foreach file [list $netlist($level) $spef($level)] {
+    if {![file exists $file]} {
+      puts "flat $mode $corner FAIL: $file is missing"
+      exit 1
+    }
+  }
+}
+
+# the partitions' netlists define their modules, which the top's netlist instantiates
+read_verilog $netlist(pme_tile)
+read_verilog $netlist(pme_collector)
+read_verilog $netlist(pme_engine)
+link_design pme_engine
+read_spef $spef(pme_engine)
+foreach {instance level} $partitions {
+  read_spef -path $instance $spef($level)
+}
+
+set scale [expr {1.0 / [sta::time_ui_sta 1.0]}]
+proc ps {value} { format %.1f [expr {$value * $::scale}] }
+
+# drivers without parasitics, which should be only outputs that drive nothing
+file mkdir $out
+report_parasitic_annotation -report_unannotated > $out/$mode-$corner-annotation.rpt
+
+# reference pins
+# the port budgets count from the top's register nearest the mean clock arrival of the top's own registers, which
+# is the pin that sign-off takes at the top alone; the mean over every register of the flat netlist would move it
+# into a partition
+set ::clock_tree_built 1
+create_clock -name clk -period 900 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+source /opt/signoff/sdc.tcl
+set ::flat_reference {}
+foreach clock {clk ring_clk} {
+  set arrivals [dict values [::clock_arrival::sinks $clock]]
+  if {[llength $arrivals] != 1} {
+    puts "flat $mode $corner FAIL: no single set of clock arrivals for $clock"
+    exit 1
+  }
+  set own {}
+  dict for {pin arrival} [lindex $arrivals 0] {
+    if {![regexp {^(u_tile\d|u_collector)/} [get_full_name $pin]]} {
+      dict set own $pin $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+  set nearest [lindex [lsort -real -index 0 [lmap {pin arrival} $own {list [expr {abs($arrival - $mean)}] $pin}]] 0 1]
+  dict set ::flat_reference $clock [get_full_name $nearest]
+  puts "reference $clock: [get_full_name $nearest], mean of [dict size $own] registers [format %.1f $mean] ps"
+}
+
+# the top's constraints
+read_sdc constraints/pme_engine.$mode.sdc
+
+# the tiles' own exception, repeated for each copy (the tile's constraints give its reason: the staging register
+# never changes in a cycle that writes a table, which the bench asserts)
+foreach {instance level} $partitions {
+  if {$level ne "pme_tile"} continue
+  set staging [get_cells -quiet $instance/u_config.g_staging*.value*]
+  set write_data [get_pins -quiet $instance/*u_table.u_ram/wd_in*]
+  if {![llength $staging] || ![llength $write_data]} {
+    puts "flat $mode $corner FAIL: the staging exception matches nothing in $instance"
+    exit 1
+  }
+  if {$mode eq "func"} {
+    set_multicycle_path -hold 1 -from $staging -to $write_data
+  } else {
+    set_false_path -hold -to $write_data
+  }
+}
+
+if {[info exists ::env(FLAT_CASE)]} {
+  puts "case: $::env(FLAT_CASE)"
+  source $::env(FLAT_CASE)
+}
+
+# figures
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+set digits 1
+
+# R11: the worst setup path through adv into each tile (get_property gives the slack in the user unit, ps)
+set adv_setup {}
+foreach {instance level} $partitions {
+  if {$level ne "pme_tile"} continue
+  set pin [get_pins -quiet $instance/adv]
+  if {![llength $pin]} {
+    puts "flat $mode $corner FAIL: $instance/adv is missing"
+    exit 1
+  }
+  set paths [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+  if {[llength $paths]} {
+    lappend adv_setup [get_property [lindex $paths 0] slack]
+  }
+}
+
+# misses, split into paths that start or end at a top port, whose budgets count from the mean clock arrival of
+# every register that the flat netlist holds, and paths inside the engine
+proc misses {delay} {
+  set port 0
+  set internal 0
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property [get_property $end startpoint] is_port] || [get_property [get_property $end endpoint] is_port]} {
+      incr port
+    } else {
+      incr internal
+    }
+  }
+  return "$port $internal"
+}
+lassign [misses max] setup_port setup_internal
+lassign [misses min] hold_port hold_internal
+
+file mkdir $out
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits $digits > $out/$mode-$corner-setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits $digits > $out/$mode-$corner-hold.rpt
+report_checks -path_delay max -through [get_pins u_tile*/adv] -group_path_count 4 -digits $digits > $out/$mode-$corner-adv.rpt
+report_tns -digits $digits
+report_tns -min -digits $digits
+
+# the event outputs and s_axis_tready timed from the clk pin, as a chip that times the engine from its pin would;
+# this figure is reported apart and does not enter the verdict, since the budgets count from the reference pin
+set pin_outputs none
+if {$mode eq "func"} {
+  set_output_delay -clock clk -max 450 -add_delay [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
+  set_output_delay -clock clk -max 360 -add_delay [get_ports s_axis_tready]
+  set ends [find_timing_paths -to [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid s_axis_tready}] \
+    -path_delay max -group_path_count 1]
+  if {![llength $ends]} {
+    puts "flat $mode $corner FAIL: no path reaches the event outputs"
+    exit 1
+  }
+  set pin_outputs [format %.1f [get_property [lindex $ends 0] slack]]
+  report_checks -path_delay max -to [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid s_axis_tready}] \
+    -digits $digits > $out/$mode-$corner-outputs-from-pin.rpt
+}
+
+set verdict PASS
+if {$setup_wns < 0 || $hold_wns < 0} {
+  set verdict FAIL
+}
+set adv_text [expr {[llength $adv_setup] ? [format %.1f [tcl::mathfunc::min {*}$adv_setup]] : "none"}]
+puts "flat $mode $corner setup_wns [ps $setup_wns] setup_tns [ps $setup_tns] hold_wns [ps $hold_wns] hold_tns [ps $hold_tns]\
+ adv_setup $adv_text outputs_from_pin $pin_outputs setup_misses $setup_port/$setup_internal hold_misses $hold_port/$hold_internal (port/internal) $verdict"
