@@ -123,7 +123,7 @@ chains   level                                        clock         flops a chai
 20       top                                          ``ring_clk``  588                           ``build/pme_engine/logs/4_place.log``
 =======  ===========================================  ============  ============================  ==========================================
 
-The stitcher reports each chain's length in the placement log of its level, and the figures follow the netlist. The collector's chains set the shift time, 9,262 cycles or 92.6 us a load at 10 ns. The first stages of the reset synchronisers are not scanned, and no chain ends on a synchroniser's first stage. The project's scan shift simulation (``make LEVEL-scan``) has passed through every chain of the tile and the collector on earlier placed netlists, and has not been run at the top.
+The stitcher reports each chain's length in the placement log of its level, and the figures follow the netlist. The collector's chains set the shift time, 9,262 cycles or 92.6 us a load at 10 ns. The first stages of the reset synchronisers are not scanned, and no chain ends on a synchroniser's first stage. The project's scan shift simulation (``make LEVEL-scan``) traces every chain of a level from port to port and shifts a pattern through it at gate level. At the top it follows chains 0 to 17 into the partitions' own netlists and out again, so the top's run covers all 21 chains with 45,599 flops. It passes at every level on the final netlists.
 
 Sign-off status
 ---------------

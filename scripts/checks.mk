@@ -26,7 +26,7 @@ tclsh scripts/scan_shift.tcl -level $(1) -netlist build/$(1)/$(SCAN_STAGE).v -ou
 endef
 
 define scan_rules
-$(1)-scan: build/$(1)/$(SCAN_STAGE).odb $(CHECKS)/cells.v
+$(1)-scan: build/$(1)/$(SCAN_STAGE).odb $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(SCAN_STAGE).odb) $(CHECKS)/cells.v
 	@rm -rf $(CHECKS)/$(1)-scan
 	@mkdir -p $(CHECKS)/$(1)-scan
 	@start=$$$$(date +%s); \
@@ -43,16 +43,28 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 
 check-scan: $(foreach level,$(LEVELS),$(level)-scan)
 
-# each bad case must fail on the chain that it breaks
-scan-case-%: build/$(CASE_LEVEL)/$(SCAN_STAGE).odb $(CHECKS)/cells.v tests/cases/%.tcl
-	@rm -rf $(CHECKS)/$*
-	@mkdir -p $(CHECKS)/$*
-	@if { $(call scan_trace,$(CASE_LEVEL),$(CHECKS)/$*,tests/cases/$*.tcl) && \
-	    $(call simulate_gates,$(CHECKS)/$*/scan.f,scan_shift_tb); } > $(CHECKS)/$*/scan.log 2>&1; then \
-	  echo "$*: the scan check passed a broken netlist"; exit 1; fi
-	@grep -E '^(case|FAIL|chain .*FAIL)' $(CHECKS)/$*/scan.log
-	@grep -q "^chain $$(sed -n 's/^set case_chain //p' tests/cases/$*.tcl)[ :].*FAIL" $(CHECKS)/$*/scan.log
-	@echo "$*: failed as expected"
+# each bad case must fail on exactly the chains that it breaks
+# a case runs at CASE_LEVEL unless it names its own level with case_level
+scan_case_level = $(or $(shell sed -n 's/^set case_level //p' tests/cases/$(1).tcl),$(CASE_LEVEL))
+
+define scan_case_rules
+scan-case-$(1): build/$(2)/$(SCAN_STAGE).odb $(foreach block,$(BLOCKS_$(2)),build/$(block)/$(SCAN_STAGE).odb) $(CHECKS)/cells.v tests/cases/$(1).tcl
+	@rm -rf $(CHECKS)/$(1)
+	@mkdir -p $(CHECKS)/$(1)
+	@if { $(call scan_trace,$(2),$(CHECKS)/$(1),tests/cases/$(1).tcl) && \
+	    $(call simulate_gates,$(CHECKS)/$(1)/scan.f,scan_shift_tb); } > $(CHECKS)/$(1)/scan.log 2>&1; then \
+	  echo "$(1): the scan check passed a broken netlist"; exit 1; fi
+	@grep -E '^(case|FAIL|([a-z_]+ )?chain .*FAIL)' $(CHECKS)/$(1)/scan.log
+	@expected=$$$$(sed -n 's/^case: expected to fail on chains\? //p' $(CHECKS)/$(1)/scan.log); \
+	  failed=$$$$(sed -n 's/^chain \([0-9]*\)[ :].*FAIL.*/\1/p' $(CHECKS)/$(1)/scan.log | sort -un | paste -sd, | sed 's/,/, /g'); \
+	  test -n "$$$$expected" && test "$$$$failed" = "$$$$expected" || \
+	  { echo "$(1): failed on chain $$$${failed:-none}, not on chain $$$${expected:-?}"; exit 1; }
+	@echo "$(1): failed as expected"
+
+.PHONY: scan-case-$(1)
+endef
+
+$(foreach case,$(SCAN_CASES),$(eval $(call scan_case_rules,$(case),$(call scan_case_level,$(case)))))
 
 check-scan-cases: $(addprefix scan-case-,$(SCAN_CASES))
 

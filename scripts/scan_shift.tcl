@@ -37,11 +37,23 @@ proc write_text {path text} {
 }
 
 proc parse_netlist {text} {
+  # a routed netlist holds millions of fillers and taps without pins, so they are counted line by line
+  # before the statements are split
+  set empty [dict create]
+  set kept {}
+  foreach line [split $text \n] {
+    if {[string match {*();} $line] && [scan $line { %s %s ()%c} master name end] == 3 && $master ne "module"} {
+      dict incr empty $master
+    } else {
+      lappend kept $line
+    }
+  }
+
   set module ""
   set ports {}
   set instances [dict create]
   set assigns {}
-  foreach statement [split $text ";"] {
+  foreach statement [split [join $kept \n] ";"] {
     set statement [string trim $statement]
     if {[regexp {^module\s+(\S+)\s*\(} $statement -> name]} {
       if {$module ne ""} {
@@ -78,105 +90,157 @@ proc parse_netlist {text} {
   if {$module eq ""} {
     fail "no module in the netlist"
   }
-  return [list $module $ports $instances $assigns]
+  return [list $module $ports $instances $assigns $empty]
 }
 
-# netlist
-set netlist [dict get $options -netlist]
-set text [read_text $netlist]
-lassign [parse_netlist $text] module ports instances assigns
-if {$module ne $level} {
-  fail "$netlist holds $module, not $level"
-}
-
-# chains and their clocks, as the layout flow stitches them
-set settings flow/$level/settings.tcl
-if {![file readable $settings]} {
-  fail "cannot read $settings"
-}
-set reader [interp create]
-if {[catch {interp eval $reader [list source $settings]} message] || [catch {interp eval $reader {set scan_chains}} scan_chains]} {
-  fail "no scan_chains from $settings"
-}
-interp delete $reader
-set chain_clock [dict create]
-dict for {clock indexes} $scan_chains {
-  foreach index $indexes {
-    dict set chain_clock $index $clock
+proc load_netlist {name path text} {
+  global ports instances assigns empty
+  lassign [parse_netlist $text] module ports($name) instances($name) assigns($name) empty($name)
+  if {$module ne $name} {
+    fail "$path holds $module, not $name"
   }
 }
 
+# bits of a port, most significant first
+proc port_bits {module name} {
+  global ports
+  set port [lsearch -inline -index 1 $ports($module) $name]
+  if {$port eq ""} {
+    return {}
+  }
+  lassign $port direction name msb lsb
+  if {$msb eq ""} {
+    return [list [list $name $direction]]
+  }
+  set step [expr {$msb >= $lsb ? -1 : 1}]
+  set bits {}
+  for {set bit $msb} {$bit != $lsb + $step} {incr bit $step} {
+    lappend bits [list "$name\[$bit\]" $direction]
+  }
+  return $bits
+}
+
+# one net per pin bit of a partition instance, from its concatenations
+proc partition_pins {name master pins} {
+  set bit_pins {}
+  dict for {pin net} $pins {
+    set bits [port_bits $master $pin]
+    if {[llength $bits] == 0} {
+      fail "$name ($master) has no port $pin"
+    }
+    if {[regexp {^\{(.*)\}$} $net -> list]} {
+      set nets [lmap element [split $list ,] {string trim $element}]
+    } elseif {[llength $bits] == 1} {
+      set nets [list $net]
+    } else {
+      fail "cannot read the connection of $name/$pin: $net"
+    }
+    if {[llength $nets] != [llength $bits]} {
+      fail "$name/$pin has [llength $bits] bits but [llength $nets] nets"
+    }
+    foreach bit $bits bit_net $nets {
+      if {$bit_net ne "" && ![regexp {^(\\\S+|[\w$]+(\[\d+\])?|\d*'[bh][0-9a-fA-F]+)$} $bit_net]} {
+        fail "cannot read the connection of $name/$pin: $bit_net"
+      }
+      lappend bit_pins {*}$bit $bit_net
+    }
+  }
+  return $bit_pins
+}
+
 # loads and drivers of each net
-proc build_maps {} {
-  global instances assigns loads drivers
-  set loads [dict create]
-  set drivers [dict create]
-  dict for {name instance} $instances {
+proc build_maps {module} {
+  global instances assigns loads drivers blocks partition_nets
+  set module_loads [dict create]
+  set module_drivers [dict create]
+  dict for {name instance} $instances($module) {
     lassign $instance master pins
+    if {[dict exists $blocks $master]} {
+      set nets [dict create]
+      foreach {pin direction net} [partition_pins $name $master $pins] {
+        dict set nets $pin $net
+        if {$net eq ""} {
+          continue
+        }
+        if {$direction eq "output"} {
+          dict set module_drivers $net [list $name $pin]
+        } else {
+          dict lappend module_loads $net [list $name $pin]
+        }
+      }
+      set partition_nets($module,$name) $nets
+      continue
+    }
     dict for {pin net} $pins {
       if {$net eq ""} {
         continue
       }
       if {$pin in {Y QN Q GCLK H L}} {
-        dict set drivers $net [list $name $pin]
+        dict set module_drivers $net [list $name $pin]
       } else {
-        dict lappend loads $net [list $name $pin]
+        dict lappend module_loads $net [list $name $pin]
       }
     }
   }
-  foreach pair $assigns {
+  foreach pair $assigns($module) {
     lassign $pair target source
-    dict lappend loads $source [list = $target]
-    dict set drivers $target [list = $source]
+    dict lappend module_loads $source [list = $target]
+    dict set module_drivers $target [list = $source]
   }
+  set loads($module) $module_loads
+  set drivers($module) $module_drivers
 }
 
 proc is_scan_flop {master} {
   return [string match SDF* $master]
 }
 
-# scan inputs and scan outputs that a net reaches through buffers, inverters and assignments
-proc reach {net parity {visited {}}} {
-  global instances loads
+# scan inputs, partition scan inputs and scan outputs that a net reaches through buffers, inverters and assignments
+proc reach {module net parity {visited {}}} {
+  global instances loads blocks
   set found {}
   if {[regexp {^scan_out\[(\d+)\]$} $net -> index]} {
     lappend found [list port $index $parity]
   }
-  if {![dict exists $loads $net] || $net in $visited} {
+  if {![dict exists $loads($module) $net] || $net in $visited} {
     return $found
   }
   lappend visited $net
-  foreach load [dict get $loads $net] {
+  foreach load [dict get $loads($module) $net] {
     lassign $load name pin
     if {$name eq "="} {
-      lappend found {*}[reach $pin $parity $visited]
+      lappend found {*}[reach $module $pin $parity $visited]
       continue
     }
-    lassign [dict get $instances $name] master pins
-    if {[is_scan_flop $master] && $pin eq "SI"} {
+    lassign [dict get $instances($module) $name] master pins
+    if {[dict exists $blocks $master]} {
+      if {[regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        lappend found [list partition $name $parity $bit]
+      }
+    } elseif {[is_scan_flop $master] && $pin eq "SI"} {
       lappend found [list flop $name $parity]
     } elseif {$pin eq "A" && [regexp {^(BUF|HB|CKBUF)} $master] && [dict exists $pins Y]} {
-      lappend found {*}[reach [dict get $pins Y] $parity $visited]
+      lappend found {*}[reach $module [dict get $pins Y] $parity $visited]
     } elseif {$pin eq "A" && [regexp {^(INV|CKINV)} $master] && [dict exists $pins Y]} {
-      lappend found {*}[reach [dict get $pins Y] [expr {!$parity}] $visited]
+      lappend found {*}[reach $module [dict get $pins Y] [expr {!$parity}] $visited]
     }
   }
   return $found
 }
 
 # clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_root {net} {
+proc clock_root {module net} {
   global instances drivers
   for {set depth 0} {$depth < 64} {incr depth} {
-    if {![dict exists $drivers $net]} {
+    if {![dict exists $drivers($module) $net]} {
       return $net
     }
-    lassign [dict get $drivers $net] name pin
+    lassign [dict get $drivers($module) $net] name pin
     if {$name eq "="} {
       set net $pin
       continue
     }
-    lassign [dict get $instances $name] master pins
+    lassign [dict get $instances($module) $name] master pins
     if {[dict exists $pins CLK] && [string match ICG* $master]} {
       set net [dict get $pins CLK]
     } elseif {[dict exists $pins A] && [regexp {^(BUF|HB|CKBUF|INV|CKINV)} $master]} {
@@ -188,146 +252,330 @@ proc clock_root {net} {
   return $net
 }
 
-# the bad case cuts or ties one pin of one flop, picked by chain and position
-build_maps
-if {[dict get $options -case] ne ""} {
-  source [dict get $options -case]
-  set net "scan_in\[$case_chain\]"
-  set parity 0
-  for {set position 1} {$position <= $case_position} {incr position} {
-    set next [lsearch -inline -index 0 [reach $net $parity] flop]
-    if {$next eq ""} {
-      fail "case: chain $case_chain is shorter than $case_position flops"
+# chains and their clocks, as the layout flow stitches them
+proc chain_clocks {module} {
+  set settings flow/$module/settings.tcl
+  if {![file readable $settings]} {
+    fail "cannot read $settings"
+  }
+  set reader [interp create]
+  if {[catch {interp eval $reader [list source $settings]} message] || [catch {interp eval $reader {set scan_chains}} scan_chains]} {
+    fail "no scan_chains from $settings"
+  }
+  interp delete $reader
+  set chain_clock [dict create]
+  dict for {clock indexes} $scan_chains {
+    foreach index $indexes {
+      dict set chain_clock $index $clock
     }
-    lassign $next -> flop parity
-    set net [dict get [lindex [dict get $instances $flop] 1] QN]
   }
-  set pattern "(\\s[regsub -all {\W} $flop {\\&}]\\s*\\(\[^;\]*?\\.$case_pin\\()(\[^()\]*)(\\))"
-  if {[regsub $pattern $text "\\1$case_net\\3" text] != 1} {
-    fail "case: no pin $case_pin on $flop"
-  }
-  puts "case: pin $case_pin of $flop, flop $case_position of chain $case_chain, set to '$case_net'"
-  set netlist $out/netlist.v
-  write_text $netlist $text
-  lassign [parse_netlist $text] module ports instances assigns
-  build_maps
+  return $chain_clock
 }
 
-# trace each chain from its scan input to its scan output
-set on_chain [dict create]
-set chains {}
-set failed 0
-foreach index [lsort -integer [dict keys $chain_clock]] {
-  set clock [dict get $chain_clock $index]
-  set net "scan_in\[$index\]"
-  set parity 0
-  set flops {}
-  set problem ""
-  while {$problem eq ""} {
-    set found [reach $net $parity]
-    if {[llength $found] == 0} {
-      set last [expr {[llength $flops] ? "flop [llength $flops] ([lindex $flops end])" : "the scan input"}]
-      set problem "the chain stops after $last: net $net reaches no scan input and no scan output"
-      break
+# trace each chain from its scan input to its scan output, through the partitions traced before
+# a chain that this level does not stitch takes its clock from the first flop or partition on it
+proc trace_level {module} {
+  global instances blocks traces partition_nets
+  set chain_clock [chain_clocks $module]
+  set indexes {}
+  foreach bit [port_bits $module scan_in] {
+    if {![regexp {\[(\d+)\]$} [lindex $bit 0] -> index]} {
+      fail "$module has a scan_in port without bits"
     }
-    if {[llength $found] > 1} {
-      set problem "net $net after flop [llength $flops] forks to [llength $found] scan pins"
-      break
+    lappend indexes $index
+  }
+  foreach index [dict keys $chain_clock] {
+    if {$index ni $indexes} {
+      fail "$module has no scan_in\[$index\] for its chain $index"
     }
-    lassign [lindex $found 0] kind target parity
-    if {$kind eq "port"} {
-      if {$target != $index} {
-        set problem "the chain ends at scan_out\[$target\]"
+  }
+
+  set on_chain [dict create]
+  set entered [dict create]
+  set chains [dict create]
+  foreach index [lsort -integer $indexes] {
+    set clock [expr {[dict exists $chain_clock $index] ? [dict get $chain_clock $index] : ""}]
+    set net "scan_in\[$index\]"
+    set parity 0
+    set steps {}
+    set flops 0
+    set own 0
+    set problem ""
+    while {$problem eq ""} {
+      set found [reach $module $net $parity]
+      if {[llength $steps] == 0} {
+        set last "the scan input"
+      } elseif {[lindex $steps end 0] eq "partition"} {
+        set last "flop $flops ([lindex $steps end 1] chain [lindex $steps end 2])"
+      } else {
+        set last "flop $flops ([lindex $steps end 1])"
+      }
+      if {[llength $found] == 0} {
+        set problem "the chain stops after $last: net $net reaches no scan input and no scan output"
+        break
+      }
+      if {[llength $found] > 1} {
+        set problem "net $net after $last forks to [llength $found] scan pins"
+        break
+      }
+      lassign [lindex $found 0] kind target parity bit
+      if {$kind eq "port"} {
+        if {$target != $index} {
+          set problem "the chain ends at scan_out\[$target\]"
+        } elseif {![dict exists $chain_clock $index] && [lsearch -index 0 $steps partition] < 0} {
+          set problem "$module does not stitch chain $index and the chain enters no partition"
+        }
+        break
+      }
+
+      if {$kind eq "partition"} {
+        set master [lindex [dict get $instances($module) $target] 0]
+        set nets $partition_nets($module,$target)
+        if {[dict exists $entered "$target $bit"]} {
+          set problem "$target chain $bit is already on chain [dict get $entered "$target $bit"]"
+          break
+        }
+        dict set entered "$target $bit" $index
+        if {![dict exists $traces($master) $bit]} {
+          set problem "$target ($master) has no chain $bit"
+          break
+        }
+        set inner [dict get $traces($master) $bit]
+        set port [dict get $inner clock]
+        set root [expr {[dict exists $nets $port] ? [clock_root $module [dict get $nets $port]] : "an open pin"}]
+        if {$clock eq ""} {
+          set clock $root
+        }
+        if {$root ne $clock} {
+          set problem "$target chain $bit is clocked from $root, not $clock"
+          break
+        }
+        if {[dict get $inner problem] ne ""} {
+          set problem "$target chain $bit is broken inside $master"
+          break
+        }
+        lappend steps [list partition $target $bit [dict get $inner flops]]
+        incr flops [dict get $inner flops]
+        set parity [expr {$parity ^ [dict get $inner parity]}]
+        set net [expr {[dict exists $nets "scan_out\[$bit\]"] ? [dict get $nets "scan_out\[$bit\]"] : ""}]
+        if {$net eq ""} {
+          set problem "$target/scan_out\[$bit\] is open"
+        }
+        continue
+      }
+
+      if {[dict exists $on_chain $target]} {
+        set problem "flop $target is already on chain [dict get $on_chain $target]"
+        break
+      }
+      dict set on_chain $target $index
+      lappend steps [list flop $target]
+      incr flops
+      incr own
+      lassign [dict get $instances($module) $target] master pins
+      set root [clock_root $module [dict get $pins CLK]]
+      if {$clock eq ""} {
+        set clock $root
+      }
+      if {$root ne $clock} {
+        set problem "flop $flops ($target) is clocked from $root, not $clock"
+        break
+      }
+      set parity [expr {!$parity}]
+      if {![dict exists $pins QN]} {
+        set problem "flop $target has no QN connection"
+        break
+      }
+      set net [dict get $pins QN]
+    }
+    dict set chains $index [dict create clock $clock flops $flops own $own parity $parity steps $steps problem $problem]
+  }
+
+  # every scan flop of this level belongs to one chain, and every partition chain to one chain of this level
+  set scan_flops 0
+  set open {}
+  dict for {name instance} $instances($module) {
+    set master [lindex $instance 0]
+    if {[is_scan_flop $master]} {
+      incr scan_flops
+    } elseif {[dict exists $blocks $master]} {
+      foreach bit [dict keys $traces($master)] {
+        if {![dict exists $entered "$name $bit"]} {
+          lappend open "$name chain $bit"
+        }
+      }
+    }
+  }
+  set missing [expr {$scan_flops - [dict size $on_chain]}]
+  set unreached {}
+  if {$missing > 0} {
+    lappend unreached "$missing of $scan_flops scan flops are on no chain"
+  }
+  if {[llength $open]} {
+    lappend unreached "[join [lsort -dictionary $open] {, }] on no chain"
+  }
+  return [list $chains $unreached]
+}
+
+proc report_level {module prefix chains unreached} {
+  set failed 0
+  dict for {index chain} $chains {
+    dict with chain {
+      set inversion [expr {$parity ? "inverting" : "non-inverting"}]
+      set path "scan_in\[$index\]"
+      set split {}
+      foreach step $steps {
+        if {[lindex $step 0] eq "partition"} {
+          lassign $step -> name bit count
+          append path " -> $name chain $bit"
+          lappend split "$name $count"
+        }
+      }
+      if {$problem ne ""} {
+        puts "${prefix}chain $index $path[expr {$clock eq "" ? "" : " on $clock"}]: FAIL ($problem)"
+        incr failed
+      } elseif {[llength $split]} {
+        puts "${prefix}chain $index $path -> scan_out\[$index\] on $clock: $flops flops (top $own, [join $split {, }]), $inversion"
+      } else {
+        puts "${prefix}chain $index $path -> scan_out\[$index\] on $clock: $flops flops, $inversion"
+      }
+    }
+  }
+  foreach message $unreached {
+    puts "FAIL $prefix$message"
+    incr failed
+  }
+  return $failed
+}
+
+# netlists, partitions first
+set blocks [dict create]
+foreach pair [dict get $options -blocks] {
+  lassign [split $pair =] name path
+  if {$name eq "" || $path eq ""} {
+    fail "cannot read the block '$pair'"
+  }
+  dict set blocks $name $path
+}
+set files [dict merge $blocks [dict create $level [dict get $options -netlist]]]
+dict for {name path} $files {
+  set texts($name) [read_text $path]
+  load_netlist $name $path $texts($name)
+}
+dict for {name path} $files {
+  build_maps $name
+}
+
+proc trace_all {} {
+  global blocks level traces reports
+  foreach name [concat [dict keys $blocks] [list $level]] {
+    lassign [trace_level $name] traces($name) reports($name)
+  }
+}
+
+# the bad case cuts or ties one pin of one flop, picked by chain and position
+# a flop inside a partition is changed in the partition's netlist, so every instance of it is broken
+if {[dict get $options -case] ne ""} {
+  source [dict get $options -case]
+  if {[info exists case_level] && $case_level ne $level} {
+    fail "case: written for $case_level, not $level"
+  }
+  trace_all
+  if {![dict exists $traces($level) $case_chain]} {
+    fail "case: no chain $case_chain"
+  }
+  set remaining $case_position
+  set module ""
+  foreach step [dict get $traces($level) $case_chain steps] {
+    if {[lindex $step 0] eq "flop"} {
+      if {[incr remaining -1] == 0} {
+        set module $level
+        set flop [lindex $step 1]
+        set place ""
+        set expected [list $case_chain]
+        break
+      }
+      continue
+    }
+    lassign $step -> name bit count
+    if {$remaining <= $count} {
+      set module [lindex [dict get $instances($level) $name] 0]
+      set flop [lindex [dict get $traces($module) $bit steps] $remaining-1 1]
+      set place " in $module"
+      set expected {}
+      dict for {index chain} $traces($level) {
+        foreach other [dict get $chain steps] {
+          if {[lindex $other 0] eq "partition" && [lindex $other 2] == $bit
+              && [lindex [dict get $instances($level) [lindex $other 1]] 0] eq $module} {
+            lappend expected $index
+          }
+        }
       }
       break
     }
-    if {[dict exists $on_chain $target]} {
-      set problem "flop $target is already on chain [dict get $on_chain $target]"
-      break
-    }
-    dict set on_chain $target $index
-    lappend flops $target
-    lassign [dict get $instances $target] master pins
-    set root [clock_root [dict get $pins CLK]]
-    if {$root ne $clock} {
-      set problem "flop [llength $flops] ($target) is clocked from $root, not $clock"
-      break
-    }
-    set parity [expr {!$parity}]
-    if {![dict exists $pins QN]} {
-      set problem "flop $target has no QN connection"
-      break
-    }
-    set net [dict get $pins QN]
+    incr remaining -$count
   }
-  set inversion [expr {$parity ? "inverting" : "non-inverting"}]
-  if {$problem ne ""} {
-    puts "chain $index scan_in\[$index\] on $clock: FAIL ($problem)"
-    incr failed
-  } else {
-    lappend chains [list $index [llength $flops] $parity $clock]
-    puts "chain $index scan_in\[$index\] -> scan_out\[$index\] on $clock: [llength $flops] flops, $inversion"
+  if {$module eq ""} {
+    fail "case: chain $case_chain is shorter than $case_position flops"
   }
+  set pattern "(\\s[regsub -all {\W} $flop {\\&}]\\s*\\(\[^;\]*?\\.$case_pin\\()(\[^()\]*)(\\))"
+  if {[regsub $pattern $texts($module) "\\1$case_net\\3" texts($module)] != 1} {
+    fail "case: no pin $case_pin on $flop"
+  }
+  puts "case: pin $case_pin of $flop$place, flop $case_position of chain $case_chain, set to '$case_net'"
+  puts "case: expected to fail on chain[expr {[llength $expected] > 1 ? "s" : ""}] [join [lsort -integer $expected] {, }]"
+  dict set files $module $out/$module.v
+  write_text $out/$module.v $texts($module)
+  load_netlist $module $out/$module.v $texts($module)
+  build_maps $module
 }
+trace_all
 
-# every scan flop of this level belongs to one chain
-set scan_flops 0
-dict for {name instance} $instances {
-  if {[is_scan_flop [lindex $instance 0]]} {
-    incr scan_flops
-  }
+set failed 0
+foreach name [dict keys $blocks] {
+  incr failed [report_level $name "$name " $traces($name) $reports($name)]
 }
-set missing [expr {$scan_flops - [dict size $on_chain]}]
-if {$missing > 0} {
-  puts "FAIL $missing of $scan_flops scan flops are on no chain"
-  incr failed
-}
+incr failed [report_level $level "" $traces($level) $reports($level)]
 if {$failed} {
   puts "scan shift FAIL"
   exit 1
 }
+set chains {}
+dict for {index chain} $traces($level) {
+  lappend chains [list $index [dict get $chain flops] [dict get $chain parity] [dict get $chain clock]]
+}
 
-# models: kit cells from their Liberty, macros from the testbench, hardened blocks as empty shells
+# models: kit cells from their Liberty, macros from the testbench, partitions from their netlists,
+# cells without pins as empty modules
 set modeled {}
 foreach file [dict get $options -models] {
   foreach {-> name} [regexp -all -inline -line {^\s*module\s+(\w+)} [read_text $file]] {
     lappend modeled $name
   }
 }
-set blocks [dict create]
-foreach pair [dict get $options -blocks] {
-  lassign [split $pair =] name path
-  dict set blocks $name $path
-}
 set used [dict create]
-dict for {name instance} $instances {
-  lassign $instance master pins
-  if {[dict size $pins] > 0 || ![dict exists $used $master]} {
-    dict set used $master [dict size $pins]
+dict for {module path} $files {
+  dict for {master count} $empty($module) {
+    if {![dict exists $used $master]} {
+      dict set used $master 0
+    }
+  }
+  dict for {name instance} $instances($module) {
+    lassign $instance master pins
+    if {[dict size $pins] > 0 || ![dict exists $used $master]} {
+      dict set used $master [dict size $pins]
+    }
   }
 }
 set shells ""
 dict for {master pin_count} $used {
-  if {$master in $modeled} {
+  if {$master in $modeled || [dict exists $blocks $master]} {
     continue
   }
-  if {[dict exists $blocks $master]} {
-    lassign [parse_netlist [read_text [dict get $blocks $master]]] block_module block_ports
-    set declarations {}
-    foreach port $block_ports {
-      lassign $port direction name msb lsb
-      lappend declarations [expr {$msb eq "" ? "$direction $name" : "$direction \[$msb:$lsb\] $name"}]
-    }
-    append shells "module $master ([join [lmap port $block_ports {lindex $port 1}] {, }]);\n"
-    foreach declaration $declarations {
-      append shells "  $declaration;\n"
-    }
-    append shells "endmodule\n\n"
-  } elseif {$pin_count == 0} {
-    append shells "module $master;\nendmodule\n\n"
-  } else {
+  if {$pin_count > 0} {
     fail "no simulation model for $master"
   }
+  append shells "module $master;\nendmodule\n\n"
 }
 write_text $out/shells.v $shells
 
@@ -336,7 +584,7 @@ set clocks [lsort -unique [lmap chain $chains {lindex $chain 3}]]
 set longest [tcl::mathfunc::max {*}[lmap chain $chains {lindex $chain 1}]]
 set tb "`timescale 1ns / 1ps\n\nmodule scan_shift_tb;\n\n"
 set connections {}
-foreach port $ports {
+foreach port $ports($level) {
   lassign $port direction name msb lsb
   set range [expr {$msb eq "" ? "" : "\[$msb:$lsb\] "}]
   if {$direction eq "input"} {
@@ -421,7 +669,8 @@ endmodule
 "
 write_text $out/scan_tb.sv $tb
 
-set files [dict get $options -models]
-lappend files $out/shells.v $netlist $out/scan_tb.sv
-write_text $out/scan.f "[join $files \n]\n"
-puts "testbench for $count chains, [dict size $on_chain] flops, written to $out"
+set sources [dict get $options -models]
+lappend sources $out/shells.v {*}[dict values $files] $out/scan_tb.sv
+write_text $out/scan.f "[join $sources \n]\n"
+set total [::tcl::mathop::+ {*}[lmap chain $chains {lindex $chain 1}]]
+puts "testbench for $count chains, $total flops, written to $out"
