@@ -110,14 +110,14 @@ check-floorplan:
 FLAT_SOURCE ?= signoff
 
 check-flat-timing:
-	FLAT_SOURCE=$(FLAT_SOURCE) $(PNR) scripts/flat_timing.tcl
+	FLAT_SOURCE=$(FLAT_SOURCE) $(TIMER) scripts/flat_timing.tcl
 
 # the bad case leaves the core clock no room, and the check must fail on setup paths inside the engine
 check-flat-timing-case: build/pme_engine/6_final.odb
 	@rm -rf $(CHECKS)/flat_case
 	@mkdir -p $(CHECKS)
 	@if FLAT_SOURCE=flow FLAT_CASE=tests/cases/flat_clock_budget.sdc FLAT_OUT=$(CHECKS)/flat_case \
-	    $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat_case.log 2>&1; then \
+	    $(TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat_case.log 2>&1; then \
 	  echo "flat_clock_budget: the flat timing check passed a clock with no room"; exit 1; fi
 	@grep '^flat' $(CHECKS)/flat_case.log
 	@grep -Eq '^flat func ss setup_wns -.* setup_misses [0-9]+/[1-9][0-9]* .* FAIL$$' $(CHECKS)/flat_case.log

@@ -1,5 +1,5 @@
 # flat timing of the whole engine across both levels, with each level's extracted parasitics
-# usage from the project root: make check-flat-timing (the place-and-route tool runs it, see tools/README.rst)
+# usage from the project root: make check-flat-timing (OpenSTA runs it, see tools/README.rst)
 #   FLAT_SOURCE=signoff (default) reads what the whole sign-off runs wrote: build/signoff/NAME/layout/final.v and
 #     build/signoff/NAME/parasitics/CORNER.spef for each level
 #   FLAT_SOURCE=flow reads the flow's own 6_final.v and 6_final.spef (one extraction for both corners)
@@ -25,33 +25,61 @@ proc level_files {level corner} {
   }
 }
 
-# driver: one session for each mode and corner, then the verdict
+# driver: one session for each mode and corner, side by side, then the verdict
 if {![info exists ::env(FLAT_MODE)]} {
   file mkdir $out
-  set failed 0
-  set rows {}
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  set sessions {}
   foreach mode $modes {
     foreach corner $corners {
       set log $out/$mode-$corner.log
-      set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-      set status [catch {exec env FLAT_MODE=$mode FLAT_CORNER=$corner LEVEL=pme_engine BUILD_DIR=build/pme_engine BLOCKS= \
-        CORNER=$corner [info nameofexecutable] -exit -no_init -no_splash -threads $threads [info script] > $log 2>@1} message]
-      set row ""
-      if {![catch {open $log} channel]} {
-        foreach line [split [read $channel] \n] {
-          if {[string match "flat $mode $corner *" $line]} { set row $line }
-        }
-        close $channel
-      }
-      if {$status || $row eq ""} {
-        puts "flat $mode $corner: FAIL, the session did not finish (see $log)"
-        set failed 1
-        continue
-      }
-      puts $row
-      lappend rows $row
-      if {[string match "* FAIL*" $row]} { set failed 1 }
+      file delete -force $log $log.rc
+      set command [list env FLAT_MODE=$mode FLAT_CORNER=$corner LEVEL=pme_engine BUILD_DIR=build/pme_engine BLOCKS= \
+        CORNER=$corner [info nameofexecutable] -no_init -no_splash -threads $threads -exit [info script]]
+      exec sh -c "[join $command] > $log 2>&1; echo \$? > $log.rc" &
+      lappend sessions $mode $corner $log
     }
+  }
+
+  # each session reads about 320,000 cells and takes some minutes; one that has not ended in an hour fails
+  set waited 0
+  while {$waited < 3600} {
+    set running 0
+    foreach {mode corner log} $sessions {
+      if {![file exists $log.rc]} {
+        incr running
+      }
+    }
+    if {!$running} {
+      break
+    }
+    after 5000
+    incr waited 5
+  }
+
+  set failed 0
+  set rows {}
+  foreach {mode corner log} $sessions {
+    set status 1
+    if {![catch {open $log.rc} channel]} {
+      set status [string trim [read $channel]]
+      close $channel
+    }
+    set row ""
+    if {![catch {open $log} channel]} {
+      foreach line [split [read $channel] \n] {
+        if {[string match "flat $mode $corner *" $line]} { set row $line }
+      }
+      close $channel
+    }
+    if {$status ne "0" || $row eq ""} {
+      puts "flat $mode $corner: FAIL, the session did not finish (see $log)"
+      set failed 1
+      continue
+    }
+    puts $row
+    lappend rows $row
+    if {[string match "* FAIL*" $row]} { set failed 1 }
   }
   set channel [open $out/summary.txt w]
   puts $channel [join $rows \n]
@@ -93,34 +121,58 @@ file mkdir $out
 report_parasitic_annotation -report_unannotated > $out/$mode-$corner-annotation.rpt
 
 # reference pins
-# the port budgets count from the top's register nearest the mean clock arrival of the top's own registers, which
-# is the pin that sign-off takes at the top alone; the mean over every register of the flat netlist would move it
-# into a partition
+# the port budgets count from the register that sign-off takes as the reference at the top alone; the mean over
+# every register of the flat netlist would move it into a partition. From sign-off's runs the pins are read from
+# the constraints that its timing used; from the flow's files they are worked out as sign-off's helper does, over
+# the top's own registers
 set ::clock_tree_built 1
-create_clock -name clk -period 900 [get_ports clk]
-create_clock -name ring_clk -period 5000 [get_ports ring_clk]
-source /opt/signoff/sdc.tcl
 set ::flat_reference {}
-foreach clock {clk ring_clk} {
-  set arrivals [dict values [::clock_arrival::sinks $clock]]
-  if {[llength $arrivals] != 1} {
-    puts "flat $mode $corner FAIL: no single set of clock arrivals for $clock"
+if {$source eq "signoff"} {
+  set effective build/signoff/pme_engine/timing/$mode/SS/effective.sdc
+  if {[catch {open $effective} channel]} {
+    puts "flat $mode $corner FAIL: $effective is missing"
     exit 1
   }
-  set own {}
-  dict for {pin arrival} [lindex $arrivals 0] {
-    if {![regexp {^(u_tile\d|u_collector)/} [get_full_name $pin]]} {
-      dict set own $pin $arrival
+  set text [read $channel]
+  close $channel
+  foreach clock {clk ring_clk} {
+    set matches [regexp -all -inline -line \
+      "\\-clock \\\[get_clocks \\{$clock\\}\\\] .*-reference_pin \\\[get_pins \\{(\\S+)\\}\\\]" $text]
+    set names [lsort -unique [lmap {line name} $matches {set name}]]
+    if {[llength $names] != 1} {
+      puts "flat $mode $corner FAIL: $effective gives [llength $names] reference pins for $clock"
+      exit 1
     }
+    dict set ::flat_reference $clock [lindex $names 0]
+    puts "reference $clock: [lindex $names 0], from $effective"
   }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
-  set nearest [lindex [lsort -real -index 0 [lmap {pin arrival} $own {list [expr {abs($arrival - $mean)}] $pin}]] 0 1]
-  dict set ::flat_reference $clock [get_full_name $nearest]
-  puts "reference $clock: [get_full_name $nearest], mean of [dict size $own] registers [format %.1f $mean] ps"
+} else {
+  create_clock -name clk -period 900 [get_ports clk]
+  create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+  set_propagated_clock [all_clocks]
+  source /opt/signoff/sdc.tcl
+  set latencies [::clock_arrival::latencies]
+  foreach clock {clk ring_clk} {
+    set own {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      if {![regexp {^(u_tile\d|u_collector)/} [get_full_name $pin]] && ![get_property [$pin instance] is_macro]} {
+        dict set own $pin [lindex [dict values $corners] 0]
+      }
+    }
+    if {![dict size $own]} {
+      puts "flat $mode $corner FAIL: no clock arrivals for $clock"
+      exit 1
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+    set nearest [lindex [lsort -real -index 0 [lmap {pin arrival} $own {list [expr {abs($arrival - $mean)}] $pin}]] 0 1]
+    dict set ::flat_reference $clock [get_full_name $nearest]
+    puts "reference $clock: [get_full_name $nearest], mean of [dict size $own] registers [format %.1f [expr {$mean * 1e12}]] ps"
+  }
 }
 
-# the top's constraints
+# the top's constraints, on the built trees
 read_sdc constraints/pme_engine.$mode.sdc
+set_propagated_clock [all_clocks]
 
 # the tiles' own exception, repeated for each copy (the tile's constraints give its reason: the staging register
 # never changes in a cycle that writes a table, which the bench asserts)
