@@ -130,8 +130,6 @@ Sign-off status
 
 The engine is not signed off. ``signoff/pending`` lists each check that still fails with its figure and cause, and the README states the status. These open items concern integration:
 
-* Hold at ``m_axis_tready`` into the collector misses by 40.8 ps at SS and 29.1 ps at FF (record pme_engine-03). The path passes if the result DMA holds ``m_axis_tready`` that long past the engine's reference clock arrival. Otherwise it needs a new budget between the top and the collector.
-* In shift mode at FF, ``scan_in[0]`` and ``scan_in[4]`` miss hold into the tiles by 2.4 ps (record pme_engine-03).
-* The tile's last recorded sign-off missed setup at SS by 20.2 ps from ``txt_valid`` (record pme_tile-05).
-* DRC, LVS, antenna and static IR drop have not been run on the top (record pme_engine-03). Neither the merged GDS nor the drop split is verified. No flat timing result across the levels is recorded.
-* The engine's LEF and Liberty views are not produced from the final database.
+* The top's static drop is 15.1% on VDD and 13.5% on VSS against its 2.25% share (record pme_engine-05). The drop peaks in the middle of each tile, so the path from the mesh through the top's M7 straps into the tiles' M6 supply pins must be mended before the feed points and mesh given under Power can be relied on.
+* The event outputs and ``s_axis_tready`` meet their budgets from the reference clock arrival, not from the ``clk`` pin (record pme_engine-04). A chip that times the engine from its pin must allow the engine's clock latency of about 727 ps at SS on the event outputs.
+* Flat timing across the levels passes in both modes at SS and FF (record pme_engine-04), with hold at +0.9 ps at SS on a tile scan input in functional mode.

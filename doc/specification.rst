@@ -261,6 +261,26 @@ The ``clk`` pin is on the north edge at mid-die, in the channel between the two 
 
 The port registers at both edges are balanced with the other registers, within 5 ps of the mean clock arrival at SS (runs/pme_engine-02), because the sign-off timing counts the port budgets from that mean arrival and wants the registers on port paths near it. The early taps worked out below are therefore not built. Timed from the mean arrival, the event outputs and ``s_axis_tready`` meet their budgets at the top. Timed from the ``clk`` pin, as an integrator timing against the pin would, they do not, because the top's tree reaches its registers 414 to 915 ps after the pin; this stays open in the pending list.
 
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen from 2026-12-21, when the first full pass had taken every level to GDS. The frozen RTL is the twenty files of ``rtl/`` whose concatenation in sorted name order has the SHA-256 sum ``07c39da58716a9547586b6b6fda850099739736e3d4881b2237ede5491c65907`` (``cat $(ls rtl/*.sv | LC_ALL=C sort) | sha256sum``). From then on, every RTL change names in its commit the report, review case or failing test that calls for it, and a change asked for as an ECO on a frozen partition is a patch applied to a copy, not an edit of ``rtl/``.
+
+Each outline follows from the synthesised netlist. A partition's core is sized so that its standard cells, scan flops included, fill the starting utilization of the core less the macros and their halos; its die adds the 1.08 um core margin on each side. The top's die then takes the partitions, the spine, the front-end column and the channels, and its aspect ratio is checked against 2.5:1. The figures are those of the floorplan stage of the flow that landed with the freeze, and the floorplan rules check holds each of them at every landing.
+
+============  ======================  ==========  ==========  ===========  =====================================================
+level         die (um)                die (um2)   core (um2)  utilization  derived from
+============  ======================  ==========  ==========  ===========  =====================================================
+pme_tile      356.83 x 125.28         44,704      43,667      56%          two rows of eight table macros in R180/R0 pairs,
+                                                                           20 um pin channels, logic band sized to 56%
+pme_collector 52.06 x 333.99          17,386      16,557      62%          height of the die's partition column, width to 62%
+pme_engine    856.93 x 340.47         291,758     290,466     --           height: two tiles of 125.28 um, spine of 83.43 um
+                                                                           and margins; width: front end 67.39 um, two tiles,
+                                                                           collector, channels of 8.64 um; 2.52:1
+============  ======================  ==========  ==========  ===========  =====================================================
+
+The tile's width and its macro rows follow from the table macros, its pin channels and halos, and the height of its logic band is what sizes it to 56%. At 19,284 synthesised cells (3,662 um2) over 6,647 um2 of free sites, the band of 18.63 um gives 55.1% after rounding to whole rows, within the floorplan rules check's tolerance of 1.5%. The collector's height is the die's partition column and its width gives 62.0% (9,232 um2 over 14,901 um2).
+
 Power
 -----
 
@@ -382,7 +402,7 @@ mid-die, north     early tap               240 ps   341 ps        82 ps
 
 Only the pin at mid-die with an early tap closes against the pin, which is why the ``clk`` pin is on the north edge. The early tap is not built (see Floorplan and clocking), so the budgets hold only as the sign-off timing counts them, from the mean clock arrival. ``s_axis_tready`` has 900 - 360 - 27 = 513 ps and would be driven from an early tap in the front-end column. For the inputs the latency of the capturing register adds to the time allowed, and their setup budgets do not bind. Hold at the ports is judged from the mean clock arrival with the minimum delays of 0, as the sign-off timing judges it.
 
-The sign-off timing counts port budgets from the mean clock arrival of the level's registers, which credits the outputs with that latency. The project's flat timing run therefore also times ``m_axis_`` and ``s_axis_tready`` from the ``clk`` pin, against 423 ps and 513 ps.
+The sign-off timing counts port budgets from the mean clock arrival of the level's registers, which credits the outputs with that latency. The project's flat timing run therefore also reports the event outputs and ``s_axis_tready`` timed from the ``clk`` pin, against 423 ps and 513 ps, apart from its verdict.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -444,4 +464,4 @@ run                        covers
 ``+test=random``           two seeds: random literals of 1 to 40 bytes in all four tiles chaining across every segment boundary, every literal ending in every lane and across beat cuts, every table row set and cleared, then reloaded
 =========================  ==========================================================================================
 
-The staging register is never loaded at a table write, which an assertion in the RTL checks in every run. The end offset's saturation at 2^24-1 needs over two million beats in one record, which no run of the top-level bench reaches in its time; the collector's unit bench shows it by starting a record from a byte count just below the limit. The project's own scripts add a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset. Flat timing across the levels has no script yet and stands in the pending list.
+The staging register is never loaded at a table write, which an assertion in the RTL checks in every run. The end offset's saturation at 2^24-1 needs over two million beats in one record, which no run of the top-level bench reaches in its time; the collector's unit bench shows it by starting a record from a byte count just below the limit. Two partition benches run in the partitions' sign-off as well, because the top sees some partition outputs only in part. The tile's bench checks ``hit_lane`` for hits on a beat's first valid byte, whose lane the collector reduces to a count of zero valid lanes below it. The collector's bench checks ``idle`` in every cycle, which the top's stopped detection holds back for several cycles. The project's own scripts add a scan shift simulation through every chain and a four-state simulation in which no control output is unknown after reset. Flat timing across the levels (``make check-flat-timing``) reads each level's final netlist and sign-off's extraction at each corner, with each partition's parasitics read at its instance path, and times both modes at SS and FF, one corner to a session. Its port budgets count from the reference pin that the top alone gives, the top's register nearest the mean arrival of the top's own registers, because the mean over the flat netlist's registers would move the reference into a partition.

@@ -20,20 +20,22 @@ top, partitions balanced on the tree       6f54011   clock tree    +5.5      0  
 top, route (sign-off subset)               6f54011   final         +3.3      0          -40.8      0         0      2,290 um2    pme_engine-03-route
 top, on the metadata copies                8ee7950   final         -18.1     --         -21.2      0         0      --           this table
 top, ready path buffered (sign-off slack)  863bc48   final         +11.9     0          +3.0       0         0      2,282 um2    this table
+tile, enable tree repaired (sign-off)      6d0f841   final         +22.5     0          +9.5       --        0      4,231 um2    pme_tile-08-signoff
+collector, rebuilt (sign-off)              6d0f841   final         +13.1     0          +7.4       --        0      10,332 um2   pme_collector-02-signoff
+top, ready path rebalanced (sign-off)      49dd434   final         +11.9     0          +7.1       --        0      --           pme_engine-05-signoff
+flat, both levels (sign-off extraction)    6d1cc62   final         +13.1     0          +0.9       --        --     --           pme_engine-04-flat-timing
 =========================================  ========  ============  ========  =========  =========  ========  =====  ===========  ==================================
 
-The last top row is the flow's own extraction: its setup misses are scan outputs of the tiles behind hold buffers that the route stage added, which sign-off's extraction met on the previous database, and its hold miss is ``m_axis_tready`` into the collector (see the pending list).
+The rows marked sign-off give sign-off's own figures from its extraction; the whole runs' figures stand in ``runs/signoff.csv``. The flat row is the project's flat timing on the three whole runs' netlists and extraction, in OpenSTA.
 
-Sign-off's own figures for the collector's whole run stand in ``runs/signoff.csv`` and its record ``pme_collector-01-signoff``; the top's last row is sign-off's slack check alone (42 of 42 items).
-
-Hold buffers (design review R13), from the flow's logs of the final databases:
+Hold buffers (design review R13), from the flow's logs of the final databases of commit 6d0f841 (partitions) and 49dd434 (top):
 
 ==============  ===============  ================  ======
 level           after the tree   at global route   total
 ==============  ===============  ================  ======
-pme_tile        250              332               582
-pme_collector   4,466            824               5,290
-pme_engine      537              629               1,166
+pme_tile        292              453               745
+pme_collector   4,078            759               4,837
+pme_engine      621              1,115             1,736
 ==============  ===============  ================  ======
 
-The tile stays near the 500 that the plan budgets, because the staging register's hold check to the table write data moves by one cycle. Most of the collector's are on scan links and hit-queue data between leaves behind different clock gates.
+The tile is about 50% over the 500 that the plan budgets, although the staging register's hold check to the table write data moves by one cycle; the rest has not been broken down by endpoint. Of the collector's hold-buffer chains, 1,573 end at flop data pins, 598 at scan inputs and 102 at the event buffers' write data (counted on its routed database).
