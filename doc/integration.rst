@@ -130,6 +130,6 @@ Sign-off status
 
 The engine is not signed off. ``signoff/pending`` lists each check that still fails with its figure and cause, and the README states the status. These open items concern integration:
 
-* The top's static drop is 15.1% on VDD and 13.5% on VSS against its 2.25% share (record pme_engine-05). The drop peaks in the middle of each tile, so the path from the mesh through the top's M7 straps into the tiles' M6 supply pins must be mended before the feed points and mesh given under Power can be relied on.
+* The top's static drop is 15.1% on VDD and 13.5% on VSS against its 2.25% share (record pme_engine-05). The worst points are the single terminal that the analysis gives each tile at its centre, so the figure may come from that model of a hardened block rather than from the grid. Until that is settled, the feed points and mesh given under Power are not shown to meet the drop limit.
 * The event outputs and ``s_axis_tready`` meet their budgets from the reference clock arrival, not from the ``clk`` pin (record pme_engine-04). A chip that times the engine from its pin must allow the engine's clock latency of about 727 ps at SS on the event outputs.
 * Flat timing across the levels passes in both modes at SS and FF (record pme_engine-04), with hold at +0.9 ps at SS on a tile scan input in functional mode.

@@ -50,7 +50,17 @@ The miss:
            fail drop/VSS: 13.481 % (at most 2.25), 94.4 mV at u_tile0 (245.808, 272.943)
            note: static, with ideal supplies: VDD at the 323 points of power.sources; VSS at the 323 points of power.sources
 
-Binned in 50 um squares over the die, the VDD drop is 85 to 106 mV in the middle of each tile, at most 30 mV over the front end and at most 12 mV over the collector. The top's M7 straps cross every tile at 10.8 um (33 a rail over each tile), and the routed database holds about 1,500 via arrays from them to a tile's M6 supply pins on each rail, so the straps and the cuts are there. What limits the path from the bump sites through the M8 and M9 mesh and the M7 straps into the tiles has not been found in this pass; the four tiles draw 448 mW of the top's 528 mW. Both items stand in the pending list, which was written after this run.
+Binned in 50 um squares over the die, the VDD drop is 85 to 106 mV in the middle of each tile, at most 30 mV over the front end and at most 12 mV over the collector. The analysis's own voltage file (``ir/VDD.voltage.csv``) gives each partition a single VDD terminal on M1 at its centre, and the worst figures are exactly those terminals:
+
+.. code-block:: text
+
+   u_tile0,VDD,M1,245.8080,273.3270,0.614845
+   u_tile1,VDD,M1,611.2800,273.3270,0.602254
+   u_tile2,VDD,M1,245.8080,67.1430,0.608411
+   u_tile3,VDD,M1,611.2800,67.1430,0.594418
+   u_collector,VDD,M1,824.3640,169.9410,0.687669
+
+Each tile's whole current (112 mW) is therefore drawn at one point and not over its M6 supply pins. The top's own cells near those points read up to 80.4 mV on VDD (11.5%) and 63.6 mV on VSS (9.1%), and those of the front end at most 30 mV. The top's M7 straps cross every tile at 10.8 um (33 a rail over each tile), and the routed database holds about 1,500 via arrays from them to a tile's M6 supply pins on each rail. Whether the grid or this model of a hardened block makes the figure is not settled in this pass. Both items stand in the pending list, which was written after this run.
 
 ==============================  ============  ==========================
 figure                          this run      limit
