@@ -175,18 +175,28 @@ doc-images: $(LEVELS:%=doc/images/%.png)
 .PHONY: doc-images
 
 # every level from a clean checkout to GDS, the ECO's levels too, then each level's whole sign-off run, one at a
-# time, and the own checks; a failing run does not stop the next
-signoff: pme_tile-final pme_tile-views pme_collector-final pme_collector-views pme_engine-final eco-sources \
-  pme_tile_eco-final pme_tile_eco-views pme_engine_eco-final
+# time, and the own checks; a failing run does not stop the next. SIGNOFF_LEVELS=frozen or eco takes one half
+# (flat timing of each half needs its three levels' runs), and every verdict goes into the runs table by --record
+SIGNOFF_LEVELS ?= all
+SIGNOFF_THREADS ?= 12
+SIGNOFF_FLAGS ?= --record
+signoff_frozen := pme_tile pme_collector pme_engine
+signoff_eco := pme_tile_eco pme_engine_eco
+signoff_levels := $(if $(filter all,$(SIGNOFF_LEVELS)),$(signoff_frozen) $(signoff_eco),$(if $(filter frozen,$(SIGNOFF_LEVELS)),$(signoff_frozen),$(if $(filter eco,$(SIGNOFF_LEVELS)),$(signoff_eco),$(SIGNOFF_LEVELS))))
+signoff_builds := $(if $(filter $(signoff_frozen),$(signoff_levels)),pme_tile-final pme_tile-views pme_collector-final pme_collector-views pme_engine-final) \
+  $(if $(filter $(signoff_eco),$(signoff_levels)),eco-sources pme_tile_eco-final pme_tile_eco-views pme_engine_eco-final)
+
+signoff: $(signoff_builds)
 	status=0; \
-	  for level in pme_tile pme_collector pme_engine pme_tile_eco pme_engine_eco; do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; \
+	  for level in $(signoff_levels); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	  done; \
-	  $(MAKE) check-flat-timing FLAT_SOURCE=signoff || status=1; \
-	  $(MAKE) check-ir-partitions check-clock-tree || status=1; \
-	  $(MAKE) check-scan SCAN_STAGE=6_final || status=1; \
-	  $(MAKE) check-equiv EQUIV_STAGE=6_final || status=1; \
-	  $(MAKE) check-reset check-floorplan check-cases check-equiv-cases check-flat-timing-case || status=1; \
+	  $(if $(filter $(signoff_frozen),$(signoff_levels)),$(MAKE) check-flat-timing FLAT_SOURCE=signoff || status=1; \
+	    $(MAKE) check-ir-partitions check-clock-tree || status=1; \
+	    $(MAKE) check-scan SCAN_STAGE=6_final || status=1; \
+	    $(MAKE) check-equiv EQUIV_STAGE=6_final || status=1; \
+	    $(MAKE) check-reset check-floorplan check-cases check-equiv-cases check-flat-timing-case || status=1;) \
+	  $(if $(filter $(signoff_eco),$(signoff_levels)),$(MAKE) check-flat-timing FLAT_SOURCE=signoff FLAT_VARIANT=eco || status=1;) \
 	  exit $$status
 
 .PHONY: signoff

@@ -107,10 +107,12 @@ check-floorplan:
 
 # flat timing across both levels with extracted parasitics
 # FLAT_SOURCE=signoff reads the whole sign-off runs' netlists and parasitics, FLAT_SOURCE=flow the flow's own
+# FLAT_VARIANT=eco times the engine with the anchored-literal ECO (the ECO tile and the ECO top)
 FLAT_SOURCE ?= signoff
+FLAT_VARIANT ?= frozen
 
 check-flat-timing:
-	FLAT_SOURCE=$(FLAT_SOURCE) $(TIMER) scripts/flat_timing.tcl
+	FLAT_SOURCE=$(FLAT_SOURCE) FLAT_VARIANT=$(FLAT_VARIANT) $(TIMER) scripts/flat_timing.tcl
 
 # the bad case leaves the core clock no room, and the check must fail on setup paths inside the engine
 check-flat-timing-case: build/pme_engine/6_final.odb

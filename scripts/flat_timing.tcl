@@ -4,7 +4,9 @@
 #     build/signoff/NAME/parasitics/CORNER.spef for each level
 #   FLAT_SOURCE=flow reads the flow's own 6_final.v and 6_final.spef (one extraction for both corners)
 #   FLAT_CASE=FILE is sourced after the constraints, to show the check failing on a bad input
-#   FLAT_OUT=DIR takes the reports (default build/flat_timing)
+#   FLAT_OUT=DIR takes the reports (default build/flat_timing, build/flat_timing_eco for the ECO)
+#   FLAT_VARIANT=eco times the engine with the anchored-literal ECO: the ECO tile's and the ECO top's files
+#     (pme_tile_eco, pme_engine_eco) with the frozen collector's, and the ECO's own exception in each tile copy
 # Each mode and corner is timed in a session of its own, with one corner's libraries loaded, as sign-off times a level.
 # The check fails on negative setup or hold slack, on a missing file or an unread figure. Figures are in ps.
 
@@ -13,14 +15,29 @@ set corners {ss ff}
 set partitions {u_tile0 pme_tile u_tile1 pme_tile u_tile2 pme_tile u_tile3 pme_tile u_collector pme_collector}
 set levels {pme_tile pme_collector pme_engine}
 set source [expr {[info exists ::env(FLAT_SOURCE)] ? $::env(FLAT_SOURCE) : "signoff"}]
-set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat_timing"}]
+set variant [expr {[info exists ::env(FLAT_VARIANT)] ? $::env(FLAT_VARIANT) : "frozen"}]
+if {$variant ni {frozen eco}} {
+  puts "flat: FAIL, FLAT_VARIANT is frozen or eco, not $variant"
+  exit 1
+}
+set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : ($variant eq "eco" ? "build/flat_timing_eco" : "build/flat_timing")}]
+
+# build and sign-off folder of a level in the variant
+proc level_dir {level} {
+  global variant
+  if {$variant eq "eco" && $level in {pme_tile pme_engine}} {
+    return ${level}_eco
+  }
+  return $level
+}
 
 proc level_files {level corner} {
   global source
   set tag [dict get {ss SS tt TT ff FF} $corner]
+  set dir [level_dir $level]
   switch $source {
-    signoff { return [list build/signoff/$level/layout/final.v build/signoff/$level/parasitics/$tag.spef] }
-    flow { return [list build/$level/6_final.v build/$level/6_final.spef] }
+    signoff { return [list build/signoff/$dir/layout/final.v build/signoff/$dir/parasitics/$tag.spef] }
+    flow { return [list build/$dir/6_final.v build/$dir/6_final.spef] }
     default { error "FLAT_SOURCE is signoff or flow, not $source" }
   }
 }
@@ -34,7 +51,7 @@ if {![info exists ::env(FLAT_MODE)]} {
     foreach corner $corners {
       set log $out/$mode-$corner.log
       file delete -force $log $log.rc
-      set command [list env FLAT_MODE=$mode FLAT_CORNER=$corner LEVEL=pme_engine BUILD_DIR=build/pme_engine BLOCKS= \
+      set command [list env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out LEVEL=pme_engine BUILD_DIR=build/pme_engine BLOCKS= \
         CORNER=$corner [info nameofexecutable] -no_init -no_splash -threads $threads -exit [info script]]
       exec sh -c "[join $command] > $log 2>&1; echo \$? > $log.rc" &
       lappend sessions $mode $corner $log
@@ -128,7 +145,7 @@ report_parasitic_annotation -report_unannotated > $out/$mode-$corner-annotation.
 set ::clock_tree_built 1
 set ::flat_reference {}
 if {$source eq "signoff"} {
-  set effective build/signoff/pme_engine/timing/$mode/SS/effective.sdc
+  set effective build/signoff/[level_dir pme_engine]/timing/$mode/SS/effective.sdc
   if {[catch {open $effective} channel]} {
     puts "flat $mode $corner FAIL: $effective is missing"
     exit 1
@@ -206,6 +223,22 @@ foreach {instance level} $partitions {
     set_multicycle_path -hold 1 -from $staging -to $write_data
   } else {
     set_false_path -hold -to $write_data
+  }
+}
+
+# the ECO's exception from the flags and chain bits to the mask registers of the first positions, repeated for
+# each tile copy (its reason is in the ECO's constraints, and the tile's RTL asserts it)
+if {$variant eq "eco"} {
+  foreach {instance level} $partitions {
+    if {$level ne "pme_tile"} continue
+    set anchor_sources [get_cells -quiet [list $instance/u_config.anchor* $instance/u_config.segment*]]
+    set start_masks [get_cells -quiet -regexp "$instance/g_mask_half\\\[\[01\]\\\]\\.g_lane\\\[\[0-7\]\\\]\\.value\\\[(0|8|16|24|32|40|48|56|64|72|80|88|96|104|112|120|128|136|144|152|160|168|176|184|192|200|208|216|224|232|240|248)\\\]\\\$.*"]
+    if {[llength $start_masks] != 512 || ![llength $anchor_sources]} {
+      puts "flat $mode $corner FAIL: the ECO's exception matches [llength $anchor_sources] sources and [llength $start_masks] of 512 mask registers in $instance"
+      exit 1
+    }
+    set_multicycle_path 3 -setup -from $anchor_sources -to $start_masks
+    set_multicycle_path 2 -hold -from $anchor_sources -to $start_masks
   }
 }
 
