@@ -12,3 +12,12 @@ VIEWER := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -thre
 TIMER := sta -no_init -no_splash -threads $(THREADS) -exit
 
 SIGNOFF := signoff
+
+# equivalence of a changed RTL copy at the ports runs in Yosys and ABC, because eqcheck gave no answer on it
+# $(call formal,SCRIPT,LOG) runs a Tcl script of Yosys commands
+# $(call induct_miter,AIGER,REDUCED,FRAMES,DEPTH) merges the registers that stay equal, joins the outputs into one,
+# writes what is left, and tries a bounded search over FRAMES cycles and induction over DEPTH cycles
+# $(call prove_miter,AIGER,SECONDS) runs PDR
+formal = yosys -q -l $(2) -c $(1)
+induct_miter = yosys-abc -c "read_aiger $(1); print_stats; &get; &scorr; &put; orpos; print_stats; write_aiger $(2); bmc3 -F $(3); ind -F $(4)"
+prove_miter = yosys-abc -c "read_aiger $(1); pdr -T $(2)"
