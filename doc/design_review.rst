@@ -124,6 +124,32 @@ Second review
      - Each ``CLASS``, ``TABLE`` or ``SEGMENT`` write and the clear also clear the collector's hit vector of the current record. The record number and byte count are kept.
      - ``+test=control``
 
+Mutants that survive the benches
+--------------------------------
+
+Sign-off's mutant check leaves three mutants alive. Each is proved to change no output at its level's ports, by a miter of the original and the mutated RTL that ``make check-mutant-proofs`` builds from the patches in ``tests/cases/`` and decides by induction; the same proof finds the difference in a mutant that the benches catch (tile 0 and 13, collector 17), which shows that it can fail. No bench can catch an equivalent mutant, so none was written, and the design is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 30 20
+
+   * - mutant
+     - change
+     - why no output moves
+     - covered by
+   * - tile 12
+     - After byte lane 6 is counted, bit 2 of slot 4's lane is held at 1.
+     - The lane of a slot is read only with its valid bit, and slot 4 carries no hit when lane 6 has just been counted.
+     - ``make check-mutant-proofs``: equivalent
+   * - tile 93
+     - The reset no longer clears the registered flush request.
+     - The flush acts on stages that the reset has just cleared, so it clears nothing that holds a value.
+     - ``make check-mutant-proofs``: equivalent
+   * - collector 90
+     - Bank 3 is written in every write cycle, whether its slot is valid or not.
+     - An invalid slot writes at the bank's write pointer, ahead of any entry that can be read, and the next valid write overwrites it.
+     - ``make check-mutant-proofs``: equivalent (with the buffer lemma)
+
 Review of the anchored-literal ECO
 ----------------------------------
 

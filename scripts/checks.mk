@@ -178,3 +178,57 @@ check-clock-tree-case:
 	@echo "clock_skew_target: failed as expected"
 
 .PHONY: check-clock-tree check-clock-tree-case
+
+# changed RTL at the ports
+# each patch changes a copy of one level's RTL, and its header says whether the change shows at the level's ports;
+# a header may also name macro models to read as logic, a lemma, and the registers that may differ (all others
+# must then stay equal)
+# the induction must see one cycle less than the bounded search, which covers its start
+MUTANT_CASES := $(basename $(notdir $(wildcard tests/cases/mutant_*.patch)))
+MUTANT_FRAMES ?= 3
+MUTANT_DEPTH ?= 2
+MUTANT_BUDGET ?= 3600
+
+mutant_field = $(shell sed -n 's/^# $(2): //p' tests/cases/$(1).patch)
+
+define mutant_rules
+mutant-proof-$(1): tests/cases/$(1).patch scripts/mutant_read.tcl scripts/mutant_product.py scripts/mutant_miter.tcl $(5)
+	@rm -rf $(CHECKS)/$(1)
+	@mkdir -p $(CHECKS)/$(1)
+	@test -n "$(2)" -a -n "$(3)" || { echo "$(1): the patch names no level or no expected result"; exit 1; }
+	@cp -r rtl $(CHECKS)/$(1)/rtl
+	@patch -s -p1 -d $(CHECKS)/$(1) < tests/cases/$(1).patch
+	@start=$$$$(date +%s); \
+	  export MUTANT_LEVEL=$(2) MUTANT_MODELS="$(4)" MUTANT_BOXES="$(filter-out $(4),$(wildcard tb/macros/*.sv))"; \
+	  MUTANT_SOURCES="$$(RTL)" MUTANT_JSON=$(CHECKS)/$(1)/gold.json \
+	    $$(call formal,scripts/mutant_read.tcl,$(CHECKS)/$(1)/gold.log) > /dev/null 2>&1 || { grep -m 3 ERROR $(CHECKS)/$(1)/gold.log; exit 1; }; \
+	  MUTANT_SOURCES="$$(addprefix $(CHECKS)/$(1)/,$$(RTL))" MUTANT_JSON=$(CHECKS)/$(1)/gate.json \
+	    $$(call formal,scripts/mutant_read.tcl,$(CHECKS)/$(1)/gate.log) > /dev/null 2>&1 || { grep -m 3 ERROR $(CHECKS)/$(1)/gate.log; exit 1; }; \
+	  python3 scripts/mutant_product.py $(CHECKS)/$(1)/gold.json $(CHECKS)/$(1)/gate.json --top $(2) \
+	    $(if $(5),--lemma $(5)) $(if $(6),--differ '$(6)') \
+	    --product $(CHECKS)/$(1)/product.json --miter $(CHECKS)/$(1)/miter.sv | tee $(CHECKS)/$(1)/proof.txt; \
+	  MUTANT_PRODUCT=$(CHECKS)/$(1)/product.json MUTANT_WRAPPER=$(CHECKS)/$(1)/miter.sv MUTANT_LEMMA="$(5)" \
+	    MUTANT_AIGER=$(CHECKS)/$(1)/miter.aig $$(call formal,scripts/mutant_miter.tcl,$(CHECKS)/$(1)/miter.log) > /dev/null 2>&1 || { grep -m 3 ERROR $(CHECKS)/$(1)/miter.log; exit 1; }; \
+	  $$(call induct_miter,$(CHECKS)/$(1)/miter.aig,$(CHECKS)/$(1)/reduced.aig,$$(MUTANT_FRAMES),$$(MUTANT_DEPTH)) \
+	    > $(CHECKS)/$(1)/induct.log 2>&1 || true; \
+	  if ! grep -q 'was asserted' $(CHECKS)/$(1)/induct.log && ! grep -q 'Networks are equivalent' $(CHECKS)/$(1)/induct.log; then \
+	    $$(call prove_miter,$(CHECKS)/$(1)/reduced.aig,$$(MUTANT_BUDGET)) > $(CHECKS)/$(1)/prove.log 2>&1 || true; fi; \
+	  echo "$(1) proof $$$$(( $$$$(date +%s) - start )) s" | tee -a $(CHECKS)/$(1)/proof.txt
+	@touch $(CHECKS)/$(1)/prove.log
+	@grep -hE 'lat =|asserted|Networks are|Property|[Tt]imeout' $(CHECKS)/$(1)/induct.log $(CHECKS)/$(1)/prove.log \
+	  | sed 's/\x1b\[[0-9;]*m//g' | tee -a $(CHECKS)/$(1)/proof.txt
+	@if grep -q 'was asserted in frame' $(CHECKS)/$(1)/induct.log $(CHECKS)/$(1)/prove.log; then verdict=different; \
+	  elif grep -q 'No output asserted' $(CHECKS)/$(1)/induct.log && grep -q 'Networks are equivalent' $(CHECKS)/$(1)/induct.log; then verdict=equivalent; \
+	  elif grep -q 'Property proved' $(CHECKS)/$(1)/prove.log; then verdict=equivalent; \
+	  else verdict=undecided; fi; \
+	  echo "$(1): $$$$verdict, expected $(3)" | tee -a $(CHECKS)/$(1)/proof.txt; \
+	  test "$$$$verdict" = "$(3)"
+
+.PHONY: mutant-proof-$(1)
+endef
+
+$(foreach case,$(MUTANT_CASES),$(eval $(call mutant_rules,$(case),$(call mutant_field,$(case),level),$(call mutant_field,$(case),expected),$(call mutant_field,$(case),models),$(call mutant_field,$(case),lemma),$(call mutant_field,$(case),differ))))
+
+check-mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_CASES))
+
+.PHONY: check-mutant-proofs
