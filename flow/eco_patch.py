@@ -155,8 +155,9 @@ def main():
         for register in added:
             cell, pins = new[register]
             clock = pins["CLK"][0]
+            # registers only: a clock gate on the same net takes an earlier leaf of the tree
             siblings = [database_name(name) for name, (other, other_pins) in new.items()
-                        if name in frozen and other_pins.get("CLK") == [clock]][:40]
+                        if name in frozen and re.match(r"^(DFF|SDF)", other) and other_pins.get("CLK") == [clock]]
             if not siblings:
                 sys.exit(f"eco_patch: no existing register shares the clock of {register}")
             out.write(f"  {{{{{database_name(register)}}} {cell} {{{patch_net(pins['D'][0])}}} "

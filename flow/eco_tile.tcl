@@ -86,8 +86,11 @@ set new_registers {}
 foreach register $eco_registers {
   lassign $register name cell_master data output siblings
   set inst [odb::dbInst_create $block [master $cell_master] $name]
-  odb::dbITerm_connect [$inst findITerm D] [patch_net $data]
-  odb::dbITerm_connect [$inst findITerm QN] [patch_net $output]
+  foreach {pin spec} [list D $data QN $output] {
+    set net [patch_net $spec]
+    odb::dbITerm_connect [$inst findITerm $pin] $net
+    dict set touched [$net getName] $net
+  }
   lappend added $inst
   lappend new_registers [list $inst $siblings]
 }
@@ -144,19 +147,47 @@ while {[llength $dropped]} {
 
 # placement
 # each new cell starts at the mean of the placed cells that it connects to, and the cells that only connect to new
-# cells follow in later passes; frozen cells are locked while the legaliser places the new ones
+# cells follow in later passes; frozen cells are locked while the legaliser places the new ones. Two kinds start
+# elsewhere. A cell that drives a changed register's data pin starts at that register, since the last gate's wire
+# carried up to 48 fF to the mask registers when it stood at the mean. A flag register starts at the cell that
+# drives its data pin: its output reaches the mask registers under the three-cycle exception, while its data comes
+# from the interface in one cycle (placed at the mean of its loads, the flags spread over 180 um of the band, 88 um
+# from their write logic, and missed setup by up to 306 ps)
+set flag_registers {u_config.anchor*}
+set changed_names {}
+foreach change $eco_changed {
+  dict set changed_names [lindex $change 0] 1
+}
 set located {}
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $added {
     if {[dict exists $located [$inst getName]]} continue
     set xs {}
     set ys {}
-    foreach iterm [$inst getITerms] {
+    set iterms [$inst getITerms]
+    foreach pattern $flag_registers {
+      if {[string match $pattern [$inst getName]]} {
+        set iterms [list [$inst findITerm D]]
+      }
+    }
+    foreach iterm $iterms {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq ""} continue
+      foreach other [$net getITerms] {
+        if {[dict exists $changed_names [[$other getInst] getName]]} {
+          set iterms [list $iterm]
+          break
+        }
+      }
+    }
+    foreach iterm $iterms {
       set net [$iterm getNet]
       if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL"} continue
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst} continue
+        if {[llength $iterms] == 1 && [$iterm isOutputSignal] && ![dict exists $changed_names [$peer getName]]} continue
         if {[$peer isPlaced] || [dict exists $located [$peer getName]]} {
           lassign [$peer getLocation] x y
           lappend xs $x
@@ -219,18 +250,72 @@ if {[info exists ::env(ECO_SDC)]} {
 }
 
 # timing of the new paths, on estimates for their wires
-# frozen cells are neither resized nor removed, so repair only adds buffers and sizes the new cells; the estimates
-# read about 150 ps better than the routed tile on the new cross-tile nets, which repair keeps as margin
+# the new and changed nets take placement estimates, and the frozen nets that the patch left alone keep their
+# extracted wires: a first trial that estimated every net saw frozen paths short by the estimate's error, and
+# repair buffered frozen nets, which the router then took long ways round (a frozen table address pin at 405 ps slew)
 estimate_parasitics -placement
+set touched_file [open $build_dir/eco_touched_nets.txt w]
+foreach name [dict keys $touched] {
+  puts $touched_file $name
+}
+close $touched_file
+puts [exec python3 flow/eco_spef.py $frozen_dir/6_final.spef $build_dir/eco_touched_nets.txt $build_dir/eco_frozen.spef]
+foreach timing_corner $timing_corners {
+  read_spef -corner $timing_corner $build_dir/eco_frozen.spef
+}
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $build_dir/reports/eco_setup_placed.rpt
+
+# frozen cells are neither resized nor removed, and frozen nets that the patch left alone get no buffer, so repair
+# only buffers the new and changed nets and sizes the new cells; the estimates of the new nets read about 150 ps
+# better than the routed tile, which repair keeps as margin
+# repair sees only the endpoints that the patch's cells reach: a first trial that also saw the frozen tile's own
+# endpoints within the margin, which repair may not change, stopped without buffering any new net
+set patch_outputs {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || $net eq ""} continue
+    set name [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { error "no timing pin $name" }
+    lappend patch_outputs $pin
+  }
+}
+set reached [get_fanout -from $patch_outputs -endpoints_only -flat]
+set reached_names {}
+foreach pin $reached {
+  dict set reached_names [get_full_name $pin] 1
+}
+set memory_inputs [get_pins -of_objects [get_cells -filter "ref_name == $table_master"] -filter "direction == input"]
+set unreached {}
+foreach pin [concat [all_registers -data_pins] $memory_inputs [all_outputs]] {
+  if {![dict exists $reached_names [get_full_name $pin]]} { lappend unreached $pin }
+}
+puts "eco: repair sees [dict size $reached_names] endpoints that the patch reaches, and leaves [llength $unreached] others"
+set_false_path -to $unreached
+
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} continue
+  if {[string match eco_net_* [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
 foreach inst $locked {
   $inst setDoNotTouch 1
 }
+# the new cells come from a synthesis that saw no wires, and single-width drivers on the decode and broadcast nets
+# reached 290 to 330 ps of slew; a tighter slew limit while the patch is repaired sizes and buffers them first (the
+# worst end, the flags' read-back, stood so far behind that setup repair set it apart without it)
+set_max_transition 100 [current_design]
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 150 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 10
 foreach inst $locked {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
