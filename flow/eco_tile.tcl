@@ -145,6 +145,63 @@ while {[llength $dropped]} {
   odb::dbNet_destroy $net
 }
 
+set changed_names {}
+foreach change $eco_changed {
+  dict set changed_names [lindex $change 0] 1
+}
+set tap_located {}
+# taps on frozen nets
+# a frozen net that the patch taps feeds its new loads through one buffer of their own, and keeps its frozen sinks on
+# its frozen driver: repair in an earlier trial buffered two tapped nets of the read-back path for the new loads, and a
+# frozen path through them lost about 100 ps. The tapped net itself is then held like any other frozen net
+set added_names {}
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
+set tapped {}
+set tap_index 0
+foreach name [lsort [dict keys $touched]] {
+  set net [dict get $touched $name]
+  if {[catch {$net getName}]} continue
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set new_sinks {}
+  set frozen_sinks 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set is_new [dict exists $added_names [$inst getName]]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      if {$is_new} { set driver new }
+      continue
+    }
+    set is_changed_d [expr {[dict exists $changed_names [$inst getName]] && [[$iterm getMTerm] getName] eq "D"}]
+    if {$is_new || $is_changed_d} { lappend new_sinks $iterm } else { incr frozen_sinks }
+  }
+  if {$driver eq "new" || ![llength $new_sinks] || !$frozen_sinks} continue
+  if {$driver eq "" && ![llength [$net getBTerms]]} continue
+  set tap_net [odb::dbNet_create $block eco_net_tap_$tap_index]
+  set buffer [odb::dbInst_create $block [master BUFx4_ASAP7_75t_R] eco_tap_$tap_index]
+  incr tap_index
+  foreach iterm $new_sinks {
+    odb::dbITerm_disconnect $iterm
+    odb::dbITerm_connect $iterm $tap_net
+  }
+  odb::dbITerm_connect [$buffer findITerm A] $net
+  odb::dbITerm_connect [$buffer findITerm Y] $tap_net
+  dict set touched [$tap_net getName] $tap_net
+  dict set tapped $name 1
+  lappend added $buffer
+  dict set added_names [$buffer getName] 1
+  if {$driver ne ""} {
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set tap_located [$buffer getName] 1
+  }
+}
+puts "eco: [dict size $tapped] frozen nets tapped through a buffer of their own"
+
 # placement
 # each new cell starts at the mean of the placed cells that it connects to, and the cells that only connect to new
 # cells follow in later passes; frozen cells are locked while the legaliser places the new ones. Two kinds start
@@ -154,11 +211,7 @@ while {[llength $dropped]} {
 # from the interface in one cycle (placed at the mean of its loads, the flags spread over 180 um of the band, 88 um
 # from their write logic, and missed setup by up to 306 ps)
 set flag_registers {u_config.anchor*}
-set changed_names {}
-foreach change $eco_changed {
-  dict set changed_names [lindex $change 0] 1
-}
-set located {}
+set located $tap_located
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $added {
     if {[dict exists $located [$inst getName]]} continue
@@ -295,8 +348,23 @@ puts "eco: repair sees [dict size $reached_names] endpoints that the patch reach
 set_false_path -to $unreached
 
 set held_nets {}
+# a frozen driver keeps its net as it was whenever a frozen sink remains on it: a tapped net, and a net that only lost
+# a sink to a removed cell (an earlier trial buffered one of those in the frozen read-back path)
+set locked_names {}
+foreach inst $locked {
+  dict set locked_names [$inst getName] 1
+}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} continue
+  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[dict exists $touched [$net getName]] && ![dict exists $tapped [$net getName]]} {
+    set frozen_driver 0
+    set frozen_sink 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $locked_names [[$iterm getInst] getName]]} continue
+      if {[$iterm isOutputSignal]} { set frozen_driver 1 } else { set frozen_sink 1 }
+    }
+    if {!($frozen_driver && $frozen_sink)} continue
+  }
   if {[string match eco_net_* [$net getName]]} continue
   $net setDoNotTouch 1
   lappend held_nets $net

@@ -31,6 +31,7 @@ tile, whole run with its extra bench       4aed8b3   final         +22.5     0  
 top, scan inputs buffered (sign-off)       a3e19b2   final         +6.4      0          +7.9       --        --     --           pme_engine-07-signoff
 flat, both levels (sign-off extraction)    a3e19b2   final         +8.3      0          +7.4       --        --     --           pme_engine-07-signoff
 top, IR drop under sign-off 1.6d           183bdc0   final         --        --         --         --        --     --           pme_engine-08-ir
+ECO tile, taps on frozen nets (flow)       84619a5   ECO route     -49.0     --         +9.1       --        0      --           pme_tile_eco-01-taps
 =========================================  ========  ============  ========  =========  =========  ========  =====  ===========  ==================================
 
 The rows marked sign-off give sign-off's own figures from its extraction; the whole runs' figures stand in ``runs/signoff.csv``. The flat row is the project's flat timing on the three whole runs' netlists and extraction, in OpenSTA.
