@@ -22,7 +22,7 @@ B            -70.5           10             +9.5     2,049          361         
 C            -49.0           10             +9.1     2,020          226         0
 ===========  ==============  =============  =======  =============  ==========  ========
 
-Each run removed 63 cells (the old cone of read bit 0) and reconnected 513 registers; run C also added the 97 tap buffers counted above.
+Each run removed 63 cells (the old cone of read bit 0) and reconnected 513 registers; runs B and C also added the 97 tap buffers counted above.
 
 Causes
 ------
