@@ -192,7 +192,7 @@ signoff: $(signoff_builds)
 	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	  done; \
 	  $(if $(filter $(signoff_frozen),$(signoff_levels)),$(MAKE) check-flat-timing FLAT_SOURCE=signoff || status=1; \
-	    $(MAKE) check-clock-tree || status=1; \
+	    $(MAKE) check-ir-partitions check-clock-tree || status=1; \
 	    $(MAKE) check-scan SCAN_STAGE=6_final || status=1; \
 	    $(MAKE) check-equiv EQUIV_STAGE=6_final || status=1; \
 	    $(MAKE) check-reset check-floorplan check-cases check-equiv-cases check-flat-timing-case || status=1;) \

@@ -164,6 +164,6 @@ Sign-off status
 
 The engine is not signed off. ``signoff/pending`` lists each check that still fails with its figure and cause, and the README states the status. These open items concern integration:
 
-* The top's static drop reads 2.11% on VDD and 1.89% on VSS in the sign-off check against its 2.25% share (record pme_engine-08). The figures take every feed point as an ideal supply, so they assume that the chip's mesh, bumps and package hold each of the engine's bumps at the nominal supply. Their own drop is outside the engine's 3% and is the chip's to budget.
+* The top's static drop reads 6.80% on VDD and 6.94% on VSS in the sign-off check against its 2.25% share. That analysis draws each partition's current at one node in the middle of each supply pin shape, which no mesh that M8 and M9 allow can feed within the limit (Kimberlite-PME specification, section Top grid). With each partition's current spread along its straps, the project's check reads 1.88% and 1.71% (record pme_engine-06). The figures take every feed point as an ideal supply, so they assume that the chip's mesh, bumps and package hold each of the engine's bumps at the nominal supply. Their own drop is outside the engine's 3% and is the chip's to budget.
 * The event outputs and ``s_axis_tready`` meet their budgets from the reference clock arrival. A chip that times the engine from its pin must allow the engine's insertion delay (section Clocks and resets) on the event outputs, which flat timing puts 610 ps past their budget from the pin at SS.
 * Flat timing across the levels passes in both modes at SS and FF (record pme_engine-07), at +8.3 ps of setup at SS and +7.4 ps of hold at FF.

@@ -30,7 +30,7 @@ ECO tile, first pass (flow's timing)       a23cfee   ECO route     -122.9    -43
 tile, whole run with its extra bench       4aed8b3   final         +22.5     0          +9.5       --        0      4,231 um2    this table
 top, scan inputs buffered (sign-off)       a3e19b2   final         +6.4      0          +7.9       --        --     --           pme_engine-07-signoff
 flat, both levels (sign-off extraction)    a3e19b2   final         +8.3      0          +7.4       --        --     --           pme_engine-07-signoff
-top, IR drop under sign-off 1.6d           183bdc0   final         --        --         --         --        --     --           pme_engine-08-ir
+top, IR drop under sign-off 1.6d (whole)   84619a5   final         --        --         --         --        --     --           pme_engine-08-ir
 ECO tile, taps on frozen nets (flow)       84619a5   ECO route     -49.0     --         +9.1       --        0      --           pme_tile_eco-01-taps
 =========================================  ========  ============  ========  =========  =========  ========  =====  ===========  ==================================
 

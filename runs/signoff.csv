@@ -17,7 +17,7 @@ pme_collector,wire_length_um,457259
 pme_engine,bench_burst_text_gbps,8.889
 pme_engine,bench_first_event_cycles,18
 pme_engine,bench_text_gbps,8.889
-pme_engine,cell_area_um2,2271.55
+pme_engine,cell_area_um2,2290.75
 pme_engine,core_area_um2,290466
 pme_engine,die_area_um2,291758
 pme_engine,excepted_endpoints,388
@@ -25,11 +25,11 @@ pme_engine,exceptions,14
 pme_engine,hold_slack_ns,0.00785
 pme_engine,max_delays_ns,0.9
 pme_engine,period_ns,0.9
-pme_engine,power_mw,527.571
+pme_engine,power_mw,527.588
 pme_engine,setup_slack_ns,0.006443
 pme_engine,synth_cells,5372
 pme_engine,timed_endpoints,12896
-pme_engine,wire_length_um,670405
+pme_engine,wire_length_um,671016
 pme_tile,bench_burst_text_gbps,8.889
 pme_tile,bench_first_event_cycles,18
 pme_tile,bench_text_gbps,8.889

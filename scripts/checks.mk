@@ -127,6 +127,39 @@ check-flat-timing-case: build/pme_engine/6_final.odb
 
 .PHONY: check-flat-timing check-flat-timing-case
 
+# static drop of the top with each partition's current spread along its supply straps, on the whole sign-off run's
+# layout and power; both rails side by side
+IR_SOURCE ?= signoff/pme_engine.toml
+
+define ir_rail
+IR_NET=$(1) IR_OUT=$(2) IR_SOURCES=$(3) IR_STAGE=prepare $(VIEWER) scripts/ir_partitions.tcl > $(2)/$(1).prepare.log 2>&1 && \
+  IR_NET=$(1) IR_OUT=$(2) IR_SOURCES=$(3) IR_STAGE=solve $(VIEWER) scripts/ir_partitions.tcl > $(2)/$(1).log 2>&1
+endef
+
+check-ir-partitions:
+	@rm -rf $(CHECKS)/ir_partitions
+	@mkdir -p $(CHECKS)/ir_partitions
+	@status=0; \
+	  { $(call ir_rail,VDD,$(CHECKS)/ir_partitions,$(IR_SOURCE)); } & vdd=$$!; \
+	  { $(call ir_rail,VSS,$(CHECKS)/ir_partitions,$(IR_SOURCE)); } & vss=$$!; \
+	  wait $$vdd || status=1; wait $$vss || status=1; \
+	  grep -h '^ir ' $(CHECKS)/ir_partitions/VDD.log $(CHECKS)/ir_partitions/VSS.log || status=1; \
+	  exit $$status
+
+# the bad case feeds each rail from four bumps at the die's corners, and the check must fail on both rails
+check-ir-partitions-case:
+	@rm -rf $(CHECKS)/ir_corner_bumps
+	@mkdir -p $(CHECKS)/ir_corner_bumps
+	@{ $(call ir_rail,VDD,$(CHECKS)/ir_corner_bumps,tests/cases/ir_corner_bumps.toml); } & vdd=$$!; \
+	  { $(call ir_rail,VSS,$(CHECKS)/ir_corner_bumps,tests/cases/ir_corner_bumps.toml); } & vss=$$!; \
+	  wait $$vdd || true; wait $$vss || true
+	@grep -h '^ir ' $(CHECKS)/ir_corner_bumps/VDD.log $(CHECKS)/ir_corner_bumps/VSS.log
+	@test "$$(cat $(CHECKS)/ir_corner_bumps/VDD.log $(CHECKS)/ir_corner_bumps/VSS.log | grep -c '^ir V[DS][DS] worst .* FAIL$$')" = 2 || \
+	  { echo "ir_corner_bumps: the drop check passed a grid fed only at the corners"; exit 1; }
+	@echo "ir_corner_bumps: failed as expected"
+
+.PHONY: check-ir-partitions check-ir-partitions-case
+
 # clock insertion delay and skew at every level and across both levels, against the specification's targets
 CLOCK_SOURCE ?= signoff
 
