@@ -6,6 +6,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 PNR := laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+# the ECO stage on a routed tile reads the tool's own repair settings from tools/eco_settings.tcl
+ECO_PNR := env ECO_TOOL_SETTINGS=tools/eco_settings.tcl $(PNR)
+
 VIEWER := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
 
 # flat timing runs in OpenSTA, whose delays match the sign-off timing's
