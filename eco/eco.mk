@@ -48,10 +48,10 @@ $(ECO_TILE)/stamps/patch.md5: $(ECO_TILE)/1_synth.v build/pme_tile/6_final.v eco
 $(ECO_TILE)/eco_patch.tcl: $(ECO_TILE)/stamps/patch.md5
 	python3 flow/eco_patch.py $(ECO_TILE)/1_synth.v build/pme_tile/6_final.v eco/changed_registers.txt $@
 
-$(ECO_TILE)/stamps/eco.md5: $(ECO_TILE)/eco_patch.tcl build/pme_tile/6_final.odb flow/common.tcl flow/eco_tile.tcl flow/eco_spef.py flow/pme_tile/settings.tcl constraints/pme_tile.func.sdc eco/pme_tile_eco.func.sdc FORCE
+$(ECO_TILE)/stamps/eco.md5: $(ECO_TILE)/eco_patch.tcl build/pme_tile/6_final.odb tools/tools.mk tools/eco_settings.tcl flow/common.tcl flow/eco_tile.tcl flow/eco_spef.py flow/pme_tile/settings.tcl constraints/pme_tile.func.sdc eco/pme_tile_eco.func.sdc FORCE
 	$(stamp)
 $(ECO_TILE)/5_route.odb: $(ECO_TILE)/stamps/eco.md5
-	$(call eco_stage,$(ECO_TILE),pme_tile,$(PNR) flow/eco_tile.tcl,BLOCKS= FROZEN_DIR=build/pme_tile ECO_SDC=eco/pme_tile_eco.func.sdc,5_eco)
+	$(call eco_stage,$(ECO_TILE),pme_tile,$(ECO_PNR) flow/eco_tile.tcl,BLOCKS= FROZEN_DIR=build/pme_tile ECO_SDC=eco/pme_tile_eco.func.sdc,5_eco)
 
 $(ECO_TILE)/stamps/final.md5: $(ECO_TILE)/5_route.odb flow/common.tcl flow/final.tcl flow/gds_merge.py constraints/pme_tile.func.sdc eco/pme_tile_eco.func.sdc FORCE
 	$(stamp)

@@ -23,7 +23,18 @@
    logic [1:0] table_write;
    logic [5:0] table_row;
    logic state_clear;
-@@ -86,6 +87,7 @@
+@@ -77,15 +78,17 @@
+     .cfg_valid   (request_valid),
+     .cfg_write   (request_write),
+     .cfg_addr    (request_addr),
++    .next_addr   (cfg_addr),
+     .cfg_wdata   (request_wdata),
+     .cfg_flush   (request_flush),
+     .cfg_clear   (request_clear),
+-    .cfg_rdata   (cfg_rdata),
++    .read_out    (cfg_rdata),
+     .cfg_busy    (cfg_busy),
+     .staging     (staging),
      .chain       (chain),
      .end_enable  (end_enable),
      .end_offset  (end_offset),
@@ -31,7 +42,7 @@
      .table_write (table_write),
      .table_row   (table_row),
      .state_clear (state_clear)
-@@ -144,6 +146,28 @@
+@@ -144,6 +147,28 @@
      end
    end
  
@@ -60,7 +71,7 @@
    // valid bytes packed into the lowest slots
    logic [47:0] slot_code;
  
-@@ -164,6 +188,7 @@
+@@ -164,6 +189,7 @@
    logic [7:0] lane_valid4;
    logic [7:0] slot_valid4;
    logic last4;
@@ -68,7 +79,7 @@
  
    for (genvar half = 0; half < HALVES; half++) begin : g_half
      logic enable;
-@@ -198,10 +223,54 @@
+@@ -198,10 +224,54 @@
        lane_valid4 <= '0;
        slot_valid4 <= '0;
        last4 <= 1'b0;
@@ -123,7 +134,7 @@
      end
    end
  
-@@ -227,7 +296,7 @@
+@@ -227,7 +297,7 @@
        );
  
        always_ff @(posedge gated_clk) begin
@@ -134,7 +145,18 @@
        assign mask[lane][256*half +: WIDTH] = value;
 --- a/rtl/pme_tile_config.sv
 +++ b/rtl/pme_tile_config.sv
-@@ -16,6 +16,7 @@
+@@ -7,15 +7,17 @@
+   input  logic                  cfg_valid,
+   input  logic                  cfg_write,
+   input  logic [7:0]            cfg_addr,
++  input  logic [7:0]            next_addr,
+   input  logic [31:0]           cfg_wdata,
+   input  logic                  cfg_flush,
+   input  logic                  cfg_clear,
+-  output logic [31:0]           cfg_rdata,
++  output logic [31:0]           read_out,
+   output logic                  cfg_busy,
+   output logic [255:0]          staging,
    output logic [SEGMENTS-1:0]   chain,
    output logic [SEGMENTS-1:0]   end_enable,
    output logic [3*SEGMENTS-1:0] end_offset,
@@ -142,16 +164,19 @@
    output logic [1:0]            table_write,
    output logic [5:0]            table_row,
    output logic                  state_clear
-@@ -35,6 +36,8 @@
+@@ -35,6 +37,11 @@
    logic [SEGMENTS-1:0] segment_write;
    logic [SEGMENTS-1:0][4:0] segment;
    logic [63:0][4:0] segment_view;
 +  logic [SEGMENTS-1:0] anchor_write;
 +  logic [63:0] anchor_view;
++  logic read_flag;
++  logic [31:0] cfg_rdata;
++  logic flag_rdata;
    logic [31:0] read_data;
  
    // request decode
-@@ -88,6 +91,25 @@
+@@ -88,6 +95,44 @@
      assign segment_view[index] = '0;
    end
  
@@ -174,16 +199,44 @@
 +    assign anchor_view[index] = 1'b0;
 +  end
 +
++  // flag read-back, selected a cycle ahead by the address at the tile's pins, which the request register takes next;
++  // a write to that flag, the clear and reset in the cycle before act on it as on the flag, so it holds the flag as it
++  // stands when the read is decoded, and the 64-to-1 select is out of the read data's cycle
++  always_ff @(posedge clk) begin
++    if (rst || clear_start) begin
++      read_flag <= 1'b0;
++    end else if (write_request && cfg_addr == {2'b10, next_addr[5:0]}) begin
++      read_flag <= cfg_wdata[0];
++    end else begin
++      read_flag <= anchor_view[next_addr[5:0]];
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst && read_request && cfg_addr[7:6] == 2'b10) begin
++      assert (read_flag == anchor_view[cfg_addr[5:0]]);
++    end
++  end
++
    // segment 0 always starts a literal, whatever its chain bit holds
    assign chain[0] = 1'b0;
  
-@@ -140,6 +162,9 @@
-     if (cfg_addr[7:6] == 2'b01) begin
-       read_data = {27'd0, segment_view[cfg_addr[5:0]]};
+@@ -150,6 +195,18 @@
      end
-+    if (cfg_addr[7:6] == 2'b10) begin
-+      read_data = {31'd0, anchor_view[cfg_addr[5:0]]};
-+    end
    end
  
++  // a flag reads back in bit 0 through a register of its own, joined to the read data after the register, so the
++  // read data's own logic stays as it was
++  always_ff @(posedge clk) begin
++    if (rst || !read_request || cfg_addr[7:6] != 2'b10) begin
++      flag_rdata <= 1'b0;
++    end else begin
++      flag_rdata <= read_flag;
++    end
++  end
++
++  assign read_out = {cfg_rdata[31:1], cfg_rdata[0] | flag_rdata};
++
+   // The hold check from the staging register to the table write data is
+   // moved by one cycle, which is safe only while this rule holds.
    always_ff @(posedge clk) begin

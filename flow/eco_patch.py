@@ -7,7 +7,9 @@ routed database's nets are found from those names. The result is a Tcl file that
 sources.
 
 usage: eco_patch.py NEW_NETLIST FROZEN_NETLIST CHANGED_REGISTERS OUT_TCL
-CHANGED_REGISTERS holds one regular expression a line for the names of existing registers whose logic changed.
+CHANGED_REGISTERS holds one regular expression a line for the names of existing registers whose logic changed, and
+a line 'port NAME' for each output port whose driving logic changed; that logic's cone is copied in the same way, and
+the ECO stage puts it in front of the port's buffer.
 """
 
 import re
@@ -72,8 +74,9 @@ def main():
     new_path, frozen_path, changed_path, out_path = sys.argv[1:5]
     new, new_inputs = parse(new_path)
     frozen, _ = parse(frozen_path)
-    changed_patterns = [re.compile(line.strip()) for line in open(changed_path)
-                        if line.strip() and not line.startswith("#")]
+    lines = [line.strip() for line in open(changed_path) if line.strip() and not line.startswith("#")]
+    changed_ports = [line.split(None, 1)[1].strip() for line in lines if line.startswith("port ")]
+    changed_patterns = [re.compile(line) for line in lines if not line.startswith("port ")]
 
     # drivers of the new netlist's nets: (instance, pin, bit counted from the bus's low end)
     driver = {}
@@ -127,6 +130,10 @@ def main():
         if not data:
             sys.exit(f"eco_patch: {register} has no data pin")
         net_source(data[0])
+    for port in changed_ports:
+        if port not in driver:
+            sys.exit(f"eco_patch: no cell drives the output port {port} in {new_path}")
+        net_source(port)
 
     # net names in the patch: every net that a copied cell or a new register drives is new
     new_nets = {}
@@ -162,6 +169,10 @@ def main():
                 sys.exit(f"eco_patch: no existing register shares the clock of {register}")
             out.write(f"  {{{{{database_name(register)}}} {cell} {{{patch_net(pins['D'][0])}}} "
                       f"{{{patch_net(pins['QN'][0])}}} {{{' '.join('{' + s + '}' for s in siblings)}}}}}\n")
+        out.write("}\n")
+        out.write("set eco_outputs {\n")
+        for port in changed_ports:
+            out.write(f"  {{{{{port}}} {{{patch_net(port)}}}}}\n")
         out.write("}\n")
         out.write("set eco_changed {\n")
         for register in changed:

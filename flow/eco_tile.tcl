@@ -111,6 +111,30 @@ foreach change $eco_changed {
   lappend dropped [$old getName]
 }
 
+# changed outputs: the port's buffer takes its input from the new cone, in place of the old driver
+set reconnected_ports {}
+foreach change $eco_outputs {
+  lassign $change port_name data
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || $port eq ""} { error "changed output $port_name is not a port of the frozen tile" }
+  set port_buffer ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set port_buffer [$iterm getInst] }
+  }
+  if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+    error "changed output $port_name has no port buffer"
+  }
+  set pin [$port_buffer findITerm A]
+  set old [$pin getNet]
+  odb::dbITerm_disconnect $pin
+  set new [patch_net $data]
+  odb::dbITerm_connect $pin $new
+  dict set touched [$old getName] $old
+  dict set touched [$new getName] $new
+  lappend dropped [$old getName]
+  lappend reconnected_ports [$port_buffer getName]
+}
+
 set removed {}
 while {[llength $dropped]} {
   set net [$block findNet [lindex $dropped 0]]
@@ -148,6 +172,10 @@ while {[llength $dropped]} {
 set changed_names {}
 foreach change $eco_changed {
   dict set changed_names [lindex $change 0] 1
+}
+# a port's buffer counts as a changed register for placement: the cell that drives it starts beside it
+foreach name $reconnected_ports {
+  dict set changed_names $name 1
 }
 set tap_located {}
 # taps on frozen nets
@@ -201,6 +229,43 @@ foreach name [lsort [dict keys $touched]] {
   }
 }
 puts "eco: [dict size $tapped] frozen nets tapped through a buffer of their own"
+
+# pinned cells: the tap buffers here, and the clock's leaf buffers below, are legalised on their own next to the frozen
+# driver that they hang on, before the rest of the patch takes the free sites, and keep those places. Legalised among
+# the whole patch, with its padding, they landed up to 13 um away, and the frozen request_clear net, rerouted to its
+# tap, went from 2.2 to 29.6 um and made a frozen table address path 58 ps late
+set pinned {}
+proc legalise_pinned {cells} {
+  global block pinned
+  set others {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cells $inst] >= 0} continue
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED LOCKED}} {
+      lappend others [list $inst $status]
+      $inst setPlacementStatus LOCKED
+    } elseif {$status eq "NONE" || $status eq "UNPLACED"} {
+      lappend others [list $inst NONE]
+    }
+  }
+  detailed_placement
+  foreach entry $others {
+    lassign $entry inst status
+    if {$status eq "NONE"} {
+      $inst setPlacementStatus NONE
+    } else {
+      $inst setPlacementStatus $status
+    }
+  }
+  foreach inst $cells {
+    lappend pinned $inst
+  }
+}
+set tap_cells {}
+foreach inst $added {
+  if {[dict exists $tap_located [$inst getName]]} { lappend tap_cells $inst }
+}
+legalise_pinned $tap_cells
 
 # placement
 # each new cell starts at the mean of the placed cells that it connects to, and the cells that only connect to new
@@ -271,10 +336,45 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# new cells keep two free sites on each side while they are legalised: started at the mean of their connections,
+# 372 of them landed within 18 um of the configuration ports in one run, and the route there kept 430 violations
+set eco_padding 2
+proc padded {cells} {
+  global pinned
+  set result {}
+  foreach inst $cells {
+    if {[lsearch -exact $pinned $inst] < 0} { lappend result $inst }
+  }
+  return $result
+}
+foreach inst $pinned {
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -instances [padded $added] -left $eco_padding -right $eco_padding
 detailed_placement
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
 
 # clocks
-# a new register takes the leaf net of its nearest register on the same clock branch
+# a new register takes the leaf net of its nearest register on the same clock branch. Where a leaf would gain more
+# than $leaf_new_sinks new sinks, they hang on buffers of their own on that leaf, at most $leaf_share_max registers
+# each, so that the frozen leaf keeps its load and its registers their clock. One earlier run hung 30 flags on an
+# 18-sink leaf, whose slew at the request registers went from 32 to 85 ps and whose launch came 28 ps later; another
+# gave the flags copies of the leaf's driver on the leaf's input net, and the reloaded, rerouted input net made the
+# request registers launch 20 ps later while the copies clocked the flags 44 ps before them. Behind buffers on the
+# leaf, the new registers capture after the frozen registers that feed them.
+# The buffers that serve a group of new registers (the flags, and the flags' read-back registers) stand behind
+# $leaf_delay_stages more buffers on the leaf: the flags' reset from the rst pin, with its 200 ps input budget and a
+# fanout of 64, read about 30 ps of slack on the placement estimates after repair and missed setup by up to 70 ps on
+# the routed wires, while what the flags drive, the mask registers under the three-cycle exception and the one
+# read-back register, has most of a cycle to spare. The later clock moves that slack to the flags' inputs
+set leaf_new_sinks 2
+set leaf_share_max 12
+set leaf_buffer_master BUFx4_ASAP7_75t_R
+set leaf_delay_stages 3
+set leaf_delay_master BUFx2_ASAP7_75t_R
+set leaf_groups {}
 foreach entry $new_registers {
   lassign $entry inst siblings
   lassign [$inst getLocation] x y
@@ -292,10 +392,80 @@ foreach entry $new_registers {
   }
   if {$best eq ""} { error "no clock sibling of [$inst getName] is in the frozen tile" }
   set clock [[$best findITerm CLK] getNet]
-  odb::dbITerm_connect [$inst findITerm CLK] $clock
-  dict set touched [$clock getName] $clock
-  puts $report "clock [$inst getName] [$clock getName] from [$best getName]"
+  dict lappend leaf_groups [$clock getName] [list $inst [$best getName]]
 }
+set leaf_index 0
+set leaf_buffers {}
+foreach leaf_name [lsort [dict keys $leaf_groups]] {
+  set group [dict get $leaf_groups $leaf_name]
+  set leaf [$block findNet $leaf_name]
+  dict set touched $leaf_name $leaf
+  if {[llength $group] <= $leaf_new_sinks} {
+    foreach member $group {
+      lassign $member inst sibling
+      odb::dbITerm_connect [$inst findITerm CLK] $leaf
+      puts $report "clock [$inst getName] $leaf_name from $sibling"
+    }
+    continue
+  }
+  set leaf_driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+  }
+  if {$leaf_driver eq ""} { error "leaf $leaf_name has no driver" }
+  # split by position, so that each buffer serves registers that lie together
+  set group [lsort -command {apply {{a b} {
+    lassign [[lindex $a 0] getLocation] ax ay
+    lassign [[lindex $b 0] getLocation] bx by
+    expr {$ax == $bx ? $ay - $by : $ax - $bx}
+  }}} $group]
+  set buffers [expr {([llength $group] + $leaf_share_max - 1) / $leaf_share_max}]
+  set share [expr {([llength $group] + $buffers - 1) / $buffers}]
+  for {set first 0} {$first < [llength $group]} {incr first $share} {
+    set members [lrange $group $first [expr {$first + $share - 1}]]
+    set net [odb::dbNet_create $block eco_net_clk_$leaf_index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [master $leaf_buffer_master] eco_clk_$leaf_index]
+    set feed $leaf
+    lassign [$leaf_driver getLocation] x y
+    for {set stage 0} {$stage < $leaf_delay_stages} {incr stage} {
+      set delay [odb::dbInst_create $block [master $leaf_delay_master] eco_clk_${leaf_index}_delay_$stage]
+      set delay_net [odb::dbNet_create $block eco_net_clk_${leaf_index}_delay_$stage]
+      $delay_net setSigType CLOCK
+      odb::dbITerm_connect [$delay findITerm A] $feed
+      odb::dbITerm_connect [$delay findITerm Y] $delay_net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      lappend added $delay
+      lappend leaf_buffers $delay
+      dict set new_names [$delay getName] 1
+      dict set touched [$delay_net getName] $delay_net
+      set feed $delay_net
+    }
+    incr leaf_index
+    odb::dbITerm_connect [$buffer findITerm A] $feed
+    odb::dbITerm_connect [$buffer findITerm Y] $net
+    set xs {}
+    set ys {}
+    foreach member $members {
+      lassign $member inst sibling
+      odb::dbITerm_connect [$inst findITerm CLK] $net
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      puts $report "clock [$inst getName] [$net getName] from $sibling, behind a buffer on $leaf_name"
+    }
+    lassign [$leaf_driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    lappend leaf_buffers $buffer
+    dict set new_names [$buffer getName] 1
+    dict set touched [$net getName] $net
+  }
+}
+legalise_pinned $leaf_buffers
+puts "eco: $leaf_index leaf buffers for new registers"
 
 # the change's own exceptions name its new registers, so they are read once those exist
 if {[info exists ::env(ECO_SDC)]} {
@@ -319,8 +489,10 @@ foreach timing_corner $timing_corners {
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $build_dir/reports/eco_setup_placed.rpt
 
 # frozen cells are neither resized nor removed, and frozen nets that the patch left alone get no buffer, so repair
-# only buffers the new and changed nets and sizes the new cells; the estimates of the new nets read about 150 ps
-# better than the routed tile, which repair keeps as margin
+# only buffers the new and changed nets and sizes the new cells; the estimates of the new nets read up to 220 ps
+# better than the routed tile (the flags' reset from the rst pin, in the record's run with taps pinned), which
+# repair keeps as margin
+set eco_setup_margin 250
 # repair sees only the endpoints that the patch's cells reach: a first trial that also saw the frozen tile's own
 # endpoints within the margin, which repair may not change, stopped without buffering any new net
 set patch_outputs {}
@@ -369,17 +541,23 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   lappend held_nets $net
 }
-foreach inst $locked {
+foreach inst [concat $locked $pinned] {
   $inst setDoNotTouch 1
 }
 # the new cells come from a synthesis that saw no wires, and single-width drivers on the decode and broadcast nets
 # reached 290 to 330 ps of slew; a tighter slew limit while the patch is repaired sizes and buffers them first (the
 # worst end, the flags' read-back, stood so far behind that setup repair set it apart without it)
 set_max_transition 100 [current_design]
+if {[info exists ::env(ECO_TOOL_SETTINGS)]} {
+  source $::env(ECO_TOOL_SETTINGS)
+}
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 150 -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 10
-foreach inst $locked {
+# hold buffers on a shared net, such as the reset's tap, also delay the net's setup paths, so setup is repaired again
+# once they stand (two on the reset's tap cost the flags' reset path 83 ps in one run)
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+foreach inst [concat $locked $pinned] {
   $inst setDoNotTouch 0
 }
 foreach net $held_nets {
@@ -391,8 +569,13 @@ foreach inst [$block getInsts] {
     dict set new_names [$inst getName] 1
   }
 }
+foreach inst $pinned {
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -instances [padded $added] -left $eco_padding -right $eco_padding
 detailed_placement
-foreach inst $locked {
+set_placement_padding -instances [padded $added] -left 0 -right 0
+foreach inst [concat $locked $pinned] {
   $inst setPlacementStatus PLACED
 }
 
@@ -406,6 +589,7 @@ global_route -end_incremental
 
 file mkdir $build_dir/reports
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
 
 set fill_cells [concat {*}[lmap flavour $flavours {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 filler_placement $fill_cells
@@ -426,6 +610,9 @@ foreach entry $removed {
 foreach change $eco_changed {
   puts $report "reconnected [lindex $change 0] D"
 }
+foreach name $reconnected_ports {
+  puts $report "reconnected $name A"
+}
 close $report
-puts "eco: $added_count cells added, [llength $removed] removed, [llength $eco_changed] registers reconnected"
+puts "eco: $added_count cells added, [llength $removed] removed, [llength $eco_changed] registers and [llength $reconnected_ports] port buffers reconnected"
 write_db $build_dir/5_route.odb

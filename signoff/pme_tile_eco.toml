@@ -10,20 +10,10 @@ gds = "build/pme_tile_eco/6_final.gds"
 [frozen]
 start = "build/pme_tile/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# the cells that drove the reconnected registers' data pins, the old logic of read data bit 0 and buffers in front of
-# mask registers, drive nothing once the new logic takes their place, and the ECO stage removes them
-# (its list of changes, build/pme_tile_eco/reports/eco_changes.txt)
-except = [
-  "_24094_", "_24105_", "_24117_", "_24126_", "_24136_", "_24143_", "_24146_", "_24152_",
-  "_24161_", "_24162_", "_24163_", "_24164_", "_24172_", "_24180_", "_24187_", "_24193_",
-  "_24201_", "_24209_", "_24216_", "_24223_", "_24224_", "_24231_", "_24238_", "_24245_",
-  "_24252_", "_24253_", "_24260_", "_24267_", "_24273_", "_24280_", "_24281_", "_24282_",
-  "_24283_", "load_slew5221", "rebuffer2606", "rebuffer4392", "rebuffer4393", "rebuffer4408", "rebuffer4508", "rebuffer4616",
-  "rebuffer5326", "rebuffer5341", "rebuffer5342", "rebuffer5348", "rebuffer5607", "rebuffer5608", "rebuffer5963", "rebuffer5964",
-  "rebuffer6401", "rebuffer6402", "rebuffer6404", "rebuffer6405", "rebuffer6406", "rebuffer6407", "rebuffer6408", "rebuffer6487",
-  "rebuffer6488", "rebuffer6527", "rebuffer6628", "rebuffer6629", "rebuffer6630", "remap6608", "remap6609",
-]
-reason = "the tile's abstract stands four times in the top, whose floorplan is not redrawn for the ECO, and its frozen cells keep their places; the cells listed under except are the dead drivers that the ECO removes"
+# the inverter that drove the cfg_rdata[0] pin's buffer drives nothing once the flags' read-back is ORed in after the
+# read data register, and the ECO stage removes it (its list of changes, build/pme_tile_eco/reports/eco_changes.txt)
+except = ["_23090_"]
+reason = "the tile's abstract stands four times in the top, whose floorplan is not redrawn for the ECO, and its frozen cells keep their places; the cell listed under except is the dead driver that the ECO removes"
 
 # port budgets, the partition's share of the top's paths (see the specification, Budgets)
 [[timing.port]]

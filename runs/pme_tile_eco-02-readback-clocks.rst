@@ -1,0 +1,58 @@
+ECO tile: read-back after the register, clocks for the new registers, pinned taps
+==================================================================================
+
+Nine runs of the ECO stage (``make pme_tile_eco-final``) on the frozen tile's final database of commit 0e95cce's sources, rebuilt from an empty build folder, with 4 threads. Timing is the flow's own, at SS after the detailed route and extraction; hold is the worse of SS and FF. The sign-off run of the last one is at the end.
+
+What changed between the runs
+-----------------------------
+
+The record pme_tile_eco-01 ended at -49.0 ps (run C): the flags' 64-to-1 read-back select inside the read data's cone of ``u_config.cfg_rdata[0]``, and frozen table-address paths from the request registers, whose clock leaf had taken 30 of the new flags (slew 32 to 85 ps at the request registers, launch 28 ps later).
+
+* Run D. The flag select is registered a cycle ahead from the tile's ``cfg_addr`` pins (``read_flag``, section Anchored literals of the specification), and the new registers that would load a frozen leaf with more than two sinks hang on copies of the leaf's driver on the leaf's input net.
+* Run E. The flag's read-back is ORed into the ``cfg_rdata[0]`` pin after the frozen read data register (``flag_rdata``), so the read data's cone stays as frozen, and the new registers' buffers hang on the frozen leaf itself, at most 12 registers each.
+* Run F. The new cells keep two free sites on each side while they are legalised.
+* Run G. A second round of repair on the extraction of the first route, buffering allowed, and the changed nets routed again.
+* Run H. The second round sizes cells only; ``PNR_AREA_PER_PERIOD=20`` in the environment.
+* Run I. No second round. The repair reads its settings file (``tools/eco_settings.tcl``, the tool's price of speed against area raised to 20) and repairs setup again after hold.
+* Run J. The tap buffers and the leaf buffers are legalised on their own beside the frozen driver that they hang on, before the rest of the patch, and keep those places.
+* Run K. Setup margin of the repair on placement estimates 250 ps in place of 150.
+* Run L. The leaf buffers of the new registers stand behind three more buffers on the leaf, so that the flags and the read-back registers capture later.
+
+Results
+-------
+
+=====  ==============  ============  =======  ===========  =====  ===============================================
+run    setup WNS (ps)  TNS (ps)      hold     cells added  DRC    worst path
+=====  ==============  ============  =======  ===========  =====  ===============================================
+D      -149.3          --            --       --           0      ``request_addr[0]`` to ``u_config.cfg_rdata[0]``
+E      --              --            --       1,858        430    no extraction: the route did not close
+F      -128.5          -1,635.3      +7.5     1,864        0      ``rst`` to ``u_config.anchor[36]``
+G      --              --            --       2,120        4,147  no extraction: the second route did not close
+H      --              --            --       1,866        2,735  no extraction: the second route did not close
+I      -58.2           -509.6        +7.5     1,967        0      ``request_clear`` to a table address, half 1
+J      -69.7           -322.0        +10.2    1,884        0      ``rst`` to ``u_config.anchor[8]``
+K      -69.6           -320.0        +10.2    1,884        0      ``rst`` to ``u_config.anchor[8]``
+L      +0.6            0             +10.0    2,137        0      ``request_valid`` to a table address, half 1
+=====  ==============  ============  =======  ===========  =====  ===============================================
+
+Runs E to L removed one cell (``_23090_``, the inverter that drove the ``cfg_rdata[0]`` pin's buffer) and reconnected 512 mask registers and that buffer; run L added 95 tap buffers, 7 leaf buffers with 21 delay buffers in front of them, and 66 hold buffers.
+
+Causes
+------
+
+Run D: the read data's cone of bit 0 (the staging word's 8-to-1 and the segments' 64-to-1 select) was resynthesised with new cells placed at the mean of their connections, x1 AND-OR cells at 100 to 133 ps each on 8 to 9 fF of wire; the copies of the leaf driver clocked the flags and ``cfg_rdata[0]`` 44 ps before the request registers, whose reloaded and rerouted input net launched them 20 ps later than in the frozen tile.
+
+Run E: 372 new cells stood within 18 um of the configuration ports, where the tap buffers of ``cfg_addr`` drew the read-back select, and the route kept 430 violations there.
+
+Runs F and J: the flags' reset from the ``rst`` pin (200 ps input budget, fanout 64 through ``rst || clear_start``) read about 30 ps of slack on the placement estimates after repair and missed by 70 to 130 ps on the routed wires. Two hold buffers on the reset's tap cost 83 ps in run F. In run I the setup repair after hold took those paths to the frozen paths' level, and a frozen path became the worst: ``request_clear``'s output net, which the patch taps, grew from 2.2 to 29.6 um when it was routed again, because its tap buffer had been legalised 13 um away among the padded new cells. Pinning the taps (run J) brought that net to 3.8 um and the frozen paths back to slack.
+
+Runs G and H: the second round on routed wires added 256 cells (G) or resized 253 (H) in the crowded rows by the ports, the legaliser moved 477 cells up to 30 um, and the second detailed route stopped with thousands of violations. The environment variable of run H did not reach the repair; the settings file of run I did (the repair's note gives the price as 20).
+
+Run K: the repair on estimates stops at about +31 ps whatever margin it is given; the gap to the routed wires stays about 100 ps on the reset path.
+
+Run L: what the flags drive has time to spare (the mask registers under the three-cycle exception, and ``read_flag`` behind a 64-to-1 select), so a later clock for the flags moves slack to their inputs. The three delay buffers put the flags' capture after the request registers' launch, and the 64 hold buffers that this needs stand on the flags' data paths from ``request_wdata[0]``, which have slack. Setup closes at +0.6 ps in the flow's timing, with the frozen table-address paths of half 1 again the worst (+0.6 to +12.3 ps), as in the frozen tile.
+
+Sign-off of run L
+-----------------
+
+See the section below, written from ``signoff run signoff/pme_tile_eco.toml --record``.
