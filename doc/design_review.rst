@@ -180,7 +180,7 @@ The plan of the anchored-literal ECO was reviewed in the same way, by a reviewer
      - ``record_open`` moves only on a beat that the pipeline accepts (``adv``). It is clocked by the free clock so that the clear reaches it with ``adv`` low.
      - tile bench (first and last beats held while ``adv`` is low)
    * - E4
-     - The 67 new flip-flops are not on the scan chains, so the flags and the logic behind them cannot be set or observed in test.
+     - The 69 new flip-flops are not on the scan chains, so the flags and the logic behind them cannot be set or observed in test.
      - minor
      - Not fixed. The routed tile's chains stay as they are, and the new flip-flops are listed as unscanned.
      - open
@@ -197,7 +197,7 @@ The plan of the anchored-literal ECO was reviewed in the same way, by a reviewer
    * - E7
      - The new registers need clocks on a routed tree, and the short paths from ``first3`` need hold repair.
      - minor
-     - The ECO stage hangs each new register on the leaf net of its nearest register of the same clock branch, and repairs hold on the new paths.
+     - The ECO stage finds each new register's leaf from its nearest register of the same clock branch. Where a leaf would take more than two, they hang on buffers of their own on it (at most 12 each), so that the frozen leaf keeps its load; the read-back and clear registers, which take the ``rst`` pin, hang on the leaf itself. It repairs hold on the new paths (record pme_tile_eco-02: 30 flags on one leaf delayed the frozen request registers by 28 ps, and delay buffers in front of the flags broke the port skew limit).
      - the ECO tile's sign-off ``clocks`` and hold
    * - E8
      - The plan did not say how the changed instances are listed or how the pins and outline are shown unchanged.

@@ -194,16 +194,18 @@ signal                           module         function
 ``first3``, ``first4``           ``pme_tile``   ``record_open`` carried with the beat through stages 3 and 4
 ``anchor_start[s]``              ``pme_tile``   ``A[s]``, the flags reached back over set chain bits in six levels of doubling distance
 ``mask_keep[k][8s]``             ``pme_tile``   gate on the D input of the mask register of slot k at position 8s
-``read_flag``                    ``u_config``   the flag that the next request names, selected a cycle ahead by the tile's ``cfg_addr`` pins
-``flag_rdata``                   ``u_config``   ``read_flag`` of a flag read, ORed into read data bit 0 after the ``cfg_rdata`` register
+``flag_clear``                   ``u_config``   ``rst`` or the clear, registered; clears the flags a cycle later
+``flag_rdata``                   ``u_config``   the flag that a flag read names, ORed into read data bit 0 after the ``cfg_rdata`` register
 ``tile_table``, ``tile_reload``  ``u_control``  offsets 0x80 to 0xBF of a tile window are table writes and send ``cfg_flush``
 ===============================  =============  ===========================================================================
 
 ``record_open`` is clocked by the free ``clk``, not by the stage 3 clock gate, because the clear can arrive while ``adv`` is low. The OR over each chain is worked out in log depth, because a serial chain through 64 segments would be 63 levels deep. Even so, the path from the flags and chain bits to the mask registers crosses the tile's width and, placed beside the frozen cells, came out about 300 ps longer than the period after repair. The flags and chain bits are written or cleared only while the engine is stopped, and an assertion in the patched tile holds that no beat is in or entering stages 3 and 4 at such a write. A beat then reaches the mask registers three cycles after the write at the earliest, so the ECO's constraints (``eco/pme_tile_eco.func.sdc``) give the paths from ``u_config.anchor`` and ``u_config.segment`` to the 512 mask registers of the first positions three cycles for setup.
 
-A flag's read-back is kept out of the read data's own logic, whose register and cone stay as frozen. The tile registers its ``cfg_*`` pins into request registers before ``u_config`` decodes them, so the address of the next request is known a cycle ahead: ``read_flag`` takes the flag that the tile's ``cfg_addr`` pins name, or ``cfg_wdata[0]`` when the request in hand writes that flag, or 0 on reset and on the clear, which is the value that the flag itself takes at the same edge. It therefore holds the flag as it stands when the read is decoded, an equality that an assertion in the patched ``u_config`` checks at every flag read in every bench. ``flag_rdata`` registers it for a flag read, and the tile's ``cfg_rdata[0]`` pin is the OR of the frozen read data register and ``flag_rdata``, which is 0 outside flag reads, as the frozen read data is 0 at offsets 0x80 to 0xBF. The read latency is unchanged. In a first layout of the ECO, the 64-to-1 flag select inside the read data's cone, rebuilt with the cone's new cells, missed setup by 49 ps into ``u_config.cfg_rdata[0]``, and by 149 ps once the read data's whole cone was resynthesized beside its frozen sources (records pme_tile_eco-01 and -02).
+A flag's read-back is kept out of the read data's own logic, whose register and cone stay as frozen. ``flag_rdata`` registers the flag that a flag read names, through its own 64-to-1 select, and the tile's ``cfg_rdata[0]`` pin is the OR of the frozen read data register and ``flag_rdata``, which is 0 outside flag reads, as the frozen read data is 0 at offsets 0x80 to 0xBF. The read latency is unchanged. In the first layouts of the ECO, the flag select inside the read data's cone missed setup by 49 ps into ``u_config.cfg_rdata[0]``, and by 149 ps once the read data's whole cone was resynthesized beside its frozen sources; a select registered a cycle ahead from the tile's ``cfg_addr`` pins missed by 65 ps, since those pins arrive 250 ps into the cycle (records pme_tile_eco-01 and -02).
 
-The ECO adds 69 flip-flops to a tile (64 flags, ``read_flag``, ``flag_rdata``, ``record_open``, ``first3`` and ``first4``) and about 1,330 gates: 512 at the mask registers' inputs (an OR-AND for slot 0 and an AND for slots 1 to 7 at each first position), about 640 for ``anchor_start``, and the flags' write enables and read multiplexer, and one OR gate in front of the ``cfg_rdata[0]`` pin's buffer. A trial synthesis of the patched tile gave 1,398 more cells than the frozen RTL and 142 um2 more cell area, 2.1% of the tile's free sites. Synthesis keeps the register names, so the flags appear as ``u_config.anchor[e]`` and the record start as ``record_open``, ``first3`` and ``first4``. The new flip-flops are not stitched into the scan chains, because the chains of the routed tile stay as they are. The tile's ports, its state logic (``pme_tile_segment``) and its table macros are unchanged.
+Reset and the clear reach the flags through ``flag_clear``, one cycle later than they reach the rest of the tile. Taken from the ``rst`` pin directly, with its 200 ps input budget and a fanout of 64, the flags' clear missed setup by up to 70 ps. No flag is read or written in the cycle after reset or the clear: reset clears the request registers, and the clear stops the request queue for the whole clear (section Control). An assertion in the patched ``u_config`` holds that rule in every bench, so the flags read and match as if cleared at once.
+
+The ECO adds 69 flip-flops to a tile (64 flags, ``flag_clear``, ``flag_rdata``, ``record_open``, ``first3`` and ``first4``) and about 1,330 gates: 512 at the mask registers' inputs (an OR-AND for slot 0 and an AND for slots 1 to 7 at each first position), about 640 for ``anchor_start``, and the flags' write enables and read multiplexer, and one OR gate in front of the ``cfg_rdata[0]`` pin's buffer. A trial synthesis of the patched tile gave 1,398 more cells than the frozen RTL and 142 um2 more cell area, 2.1% of the tile's free sites. Synthesis keeps the register names, so the flags appear as ``u_config.anchor[e]`` and the record start as ``record_open``, ``first3`` and ``first4``. The new flip-flops are not stitched into the scan chains, because the chains of the routed tile stay as they are. The tile's ports, its state logic (``pme_tile_segment``) and its table macros are unchanged.
 
 The frozen sources are not edited. The changes to the RTL, the reference model and the testbenches are patches in ``eco/``, and ``make eco-sources`` applies them to a copy under ``build/eco/``. It runs again only when a patch or a frozen source changes.
 

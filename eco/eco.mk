@@ -59,13 +59,13 @@ $(ECO_TILE)/6_final.odb: $(ECO_TILE)/stamps/final.md5
 	$(call eco_stage,$(ECO_TILE),pme_tile,$(PNR) flow/final.tcl,BLOCKS= ECO_SDC=eco/pme_tile_eco.func.sdc,6_final)
 $(ECO_TILE)/6_final.def $(ECO_TILE)/6_final.gds $(ECO_TILE)/6_final.v $(ECO_TILE)/6_final.spef: $(ECO_TILE)/6_final.odb
 
-$(ECO_TILE)/stamps/views.md5: $(ECO_TILE)/6_final.odb flow/common.tcl flow/views.tcl constraints/pme_tile.func.sdc FORCE
+$(ECO_TILE)/stamps/views.md5: $(ECO_TILE)/6_final.odb flow/common.tcl flow/views.tcl constraints/pme_tile.func.sdc eco/pme_tile_eco.func.sdc FORCE
 	$(stamp)
 $(ECO_TILE)/views/pme_tile.lef: $(ECO_TILE)/stamps/views.md5
-	$(call eco_stage,$(ECO_TILE),pme_tile,$(PNR) flow/views.tcl,BLOCKS= VIEW_DB=6_final,views_lef)
-	$(call eco_stage,$(ECO_TILE),pme_tile,$(PNR) flow/views.tcl,BLOCKS= VIEW_DB=6_final CORNER=ss,views_ss)
-	$(call eco_stage,$(ECO_TILE),pme_tile,$(PNR) flow/views.tcl,BLOCKS= VIEW_DB=6_final CORNER=tt,views_tt)
-	$(call eco_stage,$(ECO_TILE),pme_tile,$(PNR) flow/views.tcl,BLOCKS= VIEW_DB=6_final CORNER=ff,views_ff)
+	$(call eco_stage,$(ECO_TILE),pme_tile,$(PNR) flow/views.tcl,BLOCKS= ECO_SDC=eco/pme_tile_eco.func.sdc VIEW_DB=6_final,views_lef)
+	$(call eco_stage,$(ECO_TILE),pme_tile,$(PNR) flow/views.tcl,BLOCKS= ECO_SDC=eco/pme_tile_eco.func.sdc VIEW_DB=6_final CORNER=ss,views_ss)
+	$(call eco_stage,$(ECO_TILE),pme_tile,$(PNR) flow/views.tcl,BLOCKS= ECO_SDC=eco/pme_tile_eco.func.sdc VIEW_DB=6_final CORNER=tt,views_tt)
+	$(call eco_stage,$(ECO_TILE),pme_tile,$(PNR) flow/views.tcl,BLOCKS= ECO_SDC=eco/pme_tile_eco.func.sdc VIEW_DB=6_final CORNER=ff,views_ff)
 $(ECO_TILE)/views/pme_tile_ss.lib $(ECO_TILE)/views/pme_tile_tt.lib $(ECO_TILE)/views/pme_tile_ff.lib: $(ECO_TILE)/views/pme_tile.lef
 
 pme_tile_eco-final: $(ECO_TILE)/6_final.odb

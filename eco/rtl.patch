@@ -23,11 +23,7 @@
    logic [1:0] table_write;
    logic [5:0] table_row;
    logic state_clear;
-@@ -77,15 +78,17 @@
-     .cfg_valid   (request_valid),
-     .cfg_write   (request_write),
-     .cfg_addr    (request_addr),
-+    .next_addr   (cfg_addr),
+@@ -80,12 +81,13 @@
      .cfg_wdata   (request_wdata),
      .cfg_flush   (request_flush),
      .cfg_clear   (request_clear),
@@ -42,7 +38,7 @@
      .table_write (table_write),
      .table_row   (table_row),
      .state_clear (state_clear)
-@@ -144,6 +147,28 @@
+@@ -144,6 +146,28 @@
      end
    end
  
@@ -71,7 +67,7 @@
    // valid bytes packed into the lowest slots
    logic [47:0] slot_code;
  
-@@ -164,6 +189,7 @@
+@@ -164,6 +188,7 @@
    logic [7:0] lane_valid4;
    logic [7:0] slot_valid4;
    logic last4;
@@ -79,7 +75,7 @@
  
    for (genvar half = 0; half < HALVES; half++) begin : g_half
      logic enable;
-@@ -198,10 +224,54 @@
+@@ -198,10 +223,54 @@
        lane_valid4 <= '0;
        slot_valid4 <= '0;
        last4 <= 1'b0;
@@ -134,7 +130,7 @@
      end
    end
  
-@@ -227,7 +297,7 @@
+@@ -227,7 +296,7 @@
        );
  
        always_ff @(posedge gated_clk) begin
@@ -145,11 +141,7 @@
        assign mask[lane][256*half +: WIDTH] = value;
 --- a/rtl/pme_tile_config.sv
 +++ b/rtl/pme_tile_config.sv
-@@ -7,15 +7,17 @@
-   input  logic                  cfg_valid,
-   input  logic                  cfg_write,
-   input  logic [7:0]            cfg_addr,
-+  input  logic [7:0]            next_addr,
+@@ -10,12 +10,13 @@
    input  logic [31:0]           cfg_wdata,
    input  logic                  cfg_flush,
    input  logic                  cfg_clear,
@@ -164,28 +156,44 @@
    output logic [1:0]            table_write,
    output logic [5:0]            table_row,
    output logic                  state_clear
-@@ -35,6 +37,11 @@
+@@ -35,6 +36,10 @@
    logic [SEGMENTS-1:0] segment_write;
    logic [SEGMENTS-1:0][4:0] segment;
    logic [63:0][4:0] segment_view;
 +  logic [SEGMENTS-1:0] anchor_write;
 +  logic [63:0] anchor_view;
-+  logic read_flag;
 +  logic [31:0] cfg_rdata;
 +  logic flag_rdata;
    logic [31:0] read_data;
  
    // request decode
-@@ -88,6 +95,44 @@
+@@ -88,6 +93,42 @@
      assign segment_view[index] = '0;
    end
  
 +  // anchor flags, by end segment
++  // Reset and the clear reach the flags through a register of their own, a cycle later: the rst pin arrives late in
++  // the cycle and fans out to all 64 flags, whose clear missed setup by up to 70 ps when taken from it directly. No
++  // flag is read or written in the cycle after reset or the clear (the request registers are cleared by reset, and
++  // the clear stops the request queue for the whole clear), which an assertion below holds, so the flags read and
++  // match as if cleared at once.
++  logic flag_clear;
++
++  always_ff @(posedge clk) begin
++    flag_clear <= rst | clear_start;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst && flag_clear) begin
++      assert (!(cfg_valid && cfg_addr[7:6] == 2'b10));
++    end
++  end
++
 +  for (genvar index = 0; index < SEGMENTS; index++) begin : g_anchor
 +    assign anchor_write[index] = write_request & (cfg_addr == 8'(128 + index));
 +
 +    always_ff @(posedge clk) begin
-+      if (rst || clear_start) begin
++      if (flag_clear) begin
 +        anchor[index] <= 1'b0;
 +      end else if (anchor_write[index]) begin
 +        anchor[index] <= cfg_wdata[0];
@@ -199,29 +207,10 @@
 +    assign anchor_view[index] = 1'b0;
 +  end
 +
-+  // flag read-back, selected a cycle ahead by the address at the tile's pins, which the request register takes next;
-+  // a write to that flag, the clear and reset in the cycle before act on it as on the flag, so it holds the flag as it
-+  // stands when the read is decoded, and the 64-to-1 select is out of the read data's cycle
-+  always_ff @(posedge clk) begin
-+    if (rst || clear_start) begin
-+      read_flag <= 1'b0;
-+    end else if (write_request && cfg_addr == {2'b10, next_addr[5:0]}) begin
-+      read_flag <= cfg_wdata[0];
-+    end else begin
-+      read_flag <= anchor_view[next_addr[5:0]];
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst && read_request && cfg_addr[7:6] == 2'b10) begin
-+      assert (read_flag == anchor_view[cfg_addr[5:0]]);
-+    end
-+  end
-+
    // segment 0 always starts a literal, whatever its chain bit holds
    assign chain[0] = 1'b0;
  
-@@ -150,6 +195,18 @@
+@@ -150,6 +191,18 @@
      end
    end
  
@@ -231,7 +220,7 @@
 +    if (rst || !read_request || cfg_addr[7:6] != 2'b10) begin
 +      flag_rdata <= 1'b0;
 +    end else begin
-+      flag_rdata <= read_flag;
++      flag_rdata <= anchor_view[cfg_addr[5:0]];
 +    end
 +  end
 +

@@ -362,18 +362,18 @@ foreach inst $pinned {
 # each, so that the frozen leaf keeps its load and its registers their clock. One earlier run hung 30 flags on an
 # 18-sink leaf, whose slew at the request registers went from 32 to 85 ps and whose launch came 28 ps later; another
 # gave the flags copies of the leaf's driver on the leaf's input net, and the reloaded, rerouted input net made the
-# request registers launch 20 ps later while the copies clocked the flags 44 ps before them. Behind buffers on the
-# leaf, the new registers capture after the frozen registers that feed them.
-# The buffers that serve a group of new registers (the flags, and the flags' read-back registers) stand behind
-# $leaf_delay_stages more buffers on the leaf: the flags' reset from the rst pin, with its 200 ps input budget and a
-# fanout of 64, read about 30 ps of slack on the placement estimates after repair and missed setup by up to 70 ps on
-# the routed wires, while what the flags drive, the mask registers under the three-cycle exception and the one
-# read-back register, has most of a cycle to spare. The later clock moves that slack to the flags' inputs
+# request registers launch 20 ps later while the copies clocked the flags 44 ps before them. Behind a buffer on the
+# leaf, the new registers capture a little after the frozen registers that feed them.
+# Delay stages in front of those buffers, which gave the flags a later clock for their reset path in one run, broke
+# the sign-off limit on the clock skew of port registers (45 ps; the flags sat 177 ps after the mean), so the flags'
+# clear is registered in the patched RTL instead.
+# The read-back register and the flags' clear register take the rst pin into their data, so they hang on the frozen
+# leaf itself: behind a leaf buffer, the read-back register captured 25 ps late, and the hold repair for its reset
+# from the pin put two buffers (82 ps) at its data pin, in front of its 64-to-1 select
 set leaf_new_sinks 2
 set leaf_share_max 12
 set leaf_buffer_master BUFx4_ASAP7_75t_R
-set leaf_delay_stages 3
-set leaf_delay_master BUFx2_ASAP7_75t_R
+set leaf_direct_registers {u_config.flag_rdata* u_config.flag_clear*}
 set leaf_groups {}
 foreach entry $new_registers {
   lassign $entry inst siblings
@@ -392,6 +392,16 @@ foreach entry $new_registers {
   }
   if {$best eq ""} { error "no clock sibling of [$inst getName] is in the frozen tile" }
   set clock [[$best findITerm CLK] getNet]
+  set direct 0
+  foreach pattern $leaf_direct_registers {
+    if {[string match $pattern [$inst getName]]} { set direct 1 }
+  }
+  if {$direct} {
+    odb::dbITerm_connect [$inst findITerm CLK] $clock
+    dict set touched [$clock getName] $clock
+    puts $report "clock [$inst getName] [$clock getName] from [$best getName]"
+    continue
+  }
   dict lappend leaf_groups [$clock getName] [list $inst [$best getName]]
 }
 set leaf_index 0
@@ -426,33 +436,12 @@ foreach leaf_name [lsort [dict keys $leaf_groups]] {
     set net [odb::dbNet_create $block eco_net_clk_$leaf_index]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block [master $leaf_buffer_master] eco_clk_$leaf_index]
-    set feed $leaf
-    lassign [$leaf_driver getLocation] x y
-    for {set stage 0} {$stage < $leaf_delay_stages} {incr stage} {
-      set delay [odb::dbInst_create $block [master $leaf_delay_master] eco_clk_${leaf_index}_delay_$stage]
-      set delay_net [odb::dbNet_create $block eco_net_clk_${leaf_index}_delay_$stage]
-      $delay_net setSigType CLOCK
-      odb::dbITerm_connect [$delay findITerm A] $feed
-      odb::dbITerm_connect [$delay findITerm Y] $delay_net
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      lappend added $delay
-      lappend leaf_buffers $delay
-      dict set new_names [$delay getName] 1
-      dict set touched [$delay_net getName] $delay_net
-      set feed $delay_net
-    }
     incr leaf_index
-    odb::dbITerm_connect [$buffer findITerm A] $feed
+    odb::dbITerm_connect [$buffer findITerm A] $leaf
     odb::dbITerm_connect [$buffer findITerm Y] $net
-    set xs {}
-    set ys {}
     foreach member $members {
       lassign $member inst sibling
       odb::dbITerm_connect [$inst findITerm CLK] $net
-      lassign [$inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
       puts $report "clock [$inst getName] [$net getName] from $sibling, behind a buffer on $leaf_name"
     }
     lassign [$leaf_driver getLocation] x y

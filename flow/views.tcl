@@ -24,5 +24,9 @@ if {![info exists ::env(CORNER)]} {
     estimate_parasitics -placement
   }
   read_sdc $func_sdc
+  # an ECO's own exceptions follow the frozen constraints, so that the view's minimum period honours them
+  if {[info exists ::env(ECO_SDC)]} {
+    read_sdc $::env(ECO_SDC)
+  }
   write_timing_model -library_name ${level}_$corner $build_dir/views/${level}_$corner.lib
 }

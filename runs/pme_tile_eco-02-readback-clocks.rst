@@ -1,14 +1,14 @@
 ECO tile: read-back after the register, clocks for the new registers, pinned taps
 ==================================================================================
 
-Nine runs of the ECO stage (``make pme_tile_eco-final``) on the frozen tile's final database of commit 0e95cce's sources, rebuilt from an empty build folder, with 4 threads. Timing is the flow's own, at SS after the detailed route and extraction; hold is the worse of SS and FF. The sign-off run of the last one is at the end.
+Twelve runs of the ECO stage (``make pme_tile_eco-final``) on the frozen tile's final database of commit 0e95cce's sources, rebuilt from an empty build folder, with 4 threads. Timing is the flow's own, at SS after the detailed route and extraction; hold is the worse of SS and FF. The sign-off run of the last one is at the end.
 
 What changed between the runs
 -----------------------------
 
 The record pme_tile_eco-01 ended at -49.0 ps (run C): the flags' 64-to-1 read-back select inside the read data's cone of ``u_config.cfg_rdata[0]``, and frozen table-address paths from the request registers, whose clock leaf had taken 30 of the new flags (slew 32 to 85 ps at the request registers, launch 28 ps later).
 
-* Run D. The flag select is registered a cycle ahead from the tile's ``cfg_addr`` pins (``read_flag``, section Anchored literals of the specification), and the new registers that would load a frozen leaf with more than two sinks hang on copies of the leaf's driver on the leaf's input net.
+* Run D. The flag select is registered a cycle ahead from the tile's ``cfg_addr`` pins (a register ``read_flag``, dropped again in run N), and the new registers that would load a frozen leaf with more than two sinks hang on copies of the leaf's driver on the leaf's input net.
 * Run E. The flag's read-back is ORed into the ``cfg_rdata[0]`` pin after the frozen read data register (``flag_rdata``), so the read data's cone stays as frozen, and the new registers' buffers hang on the frozen leaf itself, at most 12 registers each.
 * Run F. The new cells keep two free sites on each side while they are legalised.
 * Run G. A second round of repair on the extraction of the first route, buffering allowed, and the changed nets routed again.
@@ -17,6 +17,9 @@ The record pme_tile_eco-01 ended at -49.0 ps (run C): the flags' 64-to-1 read-ba
 * Run J. The tap buffers and the leaf buffers are legalised on their own beside the frozen driver that they hang on, before the rest of the patch, and keep those places.
 * Run K. Setup margin of the repair on placement estimates 250 ps in place of 150.
 * Run L. The leaf buffers of the new registers stand behind three more buffers on the leaf, so that the flags and the read-back registers capture later.
+* Run M. No delay buffers. The flags are cleared from a register of their own, ``flag_clear`` (``rst`` or the clear, a cycle later), and the tile's views read the ECO's constraints too.
+* Run N. ``read_flag`` is dropped: ``flag_rdata`` selects the flag from the request registers' address, a whole cycle from a register, in place of the ``cfg_addr`` pins' 650 ps.
+* Run O. ``flag_rdata`` and ``flag_clear``, which take the ``rst`` pin, hang on the frozen leaf itself rather than behind a leaf buffer.
 
 Results
 -------
@@ -33,9 +36,12 @@ I      -58.2           -509.6        +7.5     1,967        0      ``request_clea
 J      -69.7           -322.0        +10.2    1,884        0      ``rst`` to ``u_config.anchor[8]``
 K      -69.6           -320.0        +10.2    1,884        0      ``rst`` to ``u_config.anchor[8]``
 L      +0.6            0             +10.0    2,137        0      ``request_valid`` to a table address, half 1
+M      -64.8           -65.9         +10.1    2,073        0      ``cfg_addr[2]`` to ``u_config.read_flag``
+N      -17.5           -17.5         +8.6     1,775        0      ``request_addr[0]`` to ``u_config.flag_rdata``
+O      +4.2            0             +9.3     1,773        0      ``request_valid`` to a table address, half 1
 =====  ==============  ============  =======  ===========  =====  ===============================================
 
-Runs E to L removed one cell (``_23090_``, the inverter that drove the ``cfg_rdata[0]`` pin's buffer) and reconnected 512 mask registers and that buffer; run L added 95 tap buffers, 7 leaf buffers with 21 delay buffers in front of them, and 66 hold buffers.
+Runs E to O removed one cell (``_23090_``, the inverter that drove the ``cfg_rdata[0]`` pin's buffer) and reconnected 512 mask registers and that buffer; run L added 95 tap buffers, 7 leaf buffers with 21 delay buffers in front of them, and 66 hold buffers. Run O added 69 registers, 95 tap buffers and 7 leaf buffers among its 1,773 cells.
 
 Causes
 ------
@@ -52,7 +58,11 @@ Run K: the repair on estimates stops at about +31 ps whatever margin it is given
 
 Run L: what the flags drive has time to spare (the mask registers under the three-cycle exception, and ``read_flag`` behind a 64-to-1 select), so a later clock for the flags moves slack to their inputs. The three delay buffers put the flags' capture after the request registers' launch, and the 64 hold buffers that this needs stand on the flags' data paths from ``request_wdata[0]``, which have slack. Setup closes at +0.6 ps in the flow's timing, with the frozen table-address paths of half 1 again the worst (+0.6 to +12.3 ps), as in the frozen tile.
 
-Sign-off of run L
+Sign-off of run L failed the ``clocks`` check alone (28 passed, ``frozen`` and ``slack`` among them): the flags stood 177 ps after the mean clock arrival at SS, and they count as port registers, since their clear came from the ``rst`` pin, against the specification's 45 ps port skew. The tile's views also gave a minimum period of 2,291 ps, because the view writer had not read the ECO's three-cycle exception; the views now read it.
+
+Run M: with the clear registered, the flags' inputs met, and the worst path became ``read_flag``'s 64-to-1 select from the ``cfg_addr`` pins, whose 250 ps input budget leaves 650 ps for it. Run N selects from the request registers' address and gains those 250 ps; what was left were two hold buffers (82 ps) that the hold repair put at ``flag_rdata``'s data pin for its reset from the ``rst`` pin, which arrives with no minimum delay while the register, behind a leaf buffer, captured 25 ps late. Its view's minimum period read 917.7 ps. Run O hangs that register and ``flag_clear`` on the leaf itself, and the view's minimum period reads 896.0 ps.
+
+Sign-off of run O
 -----------------
 
 See the section below, written from ``signoff run signoff/pme_tile_eco.toml --record``.
