@@ -22,6 +22,8 @@ help:
 # hash stamps
 # a stage is redone when the content of one of its inputs changes, whatever the dates on a fresh checkout say
 # several makes may check one stamp at once, so each writes its own temporary file and moves it in whole
+# the placement, groute, tree and route stages of a level with partitions time them by their views, so those views are
+# inputs of theirs as well as of the floorplan
 define stamp
 @mkdir -p $(@D)
 @new=$@.$$$$; md5sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
@@ -74,26 +76,26 @@ build/$(1)/stamps/pdn.md5: build/$(1)/2_floorplan.odb flow/common.tcl flow/pdn.t
 build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn.md5
 	$$(call run_stage,$(1),$$(PNR) flow/pdn.tcl,3_pdn)
 
-build/$(1)/stamps/place.md5: build/$(1)/3_pdn.odb flow/common.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/place.tcl) constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/place.md5: build/$(1)/3_pdn.odb flow/common.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/place.tcl) constraints/$(1).func.sdc $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b)_ss.lib build/$(b)/views/$(b)_ff.lib) FORCE
 	$$(stamp)
 build/$(1)/4_place.odb: build/$(1)/stamps/place.md5
 	$$(call run_stage,$(1),$$(PNR) flow/place.tcl,4_place)
 build/$(1)/4_place.png: build/$(1)/4_place.odb
 	$$(call picture,$(1),4_place.def,4_place.png,$$(call placement_view,$(1)))
 
-build/$(1)/stamps/groute.md5: build/$(1)/4_place.odb flow/common.tcl flow/groute.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/groute.md5: build/$(1)/4_place.odb flow/common.tcl flow/groute.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b)_ss.lib build/$(b)/views/$(b)_ff.lib) FORCE
 	$$(stamp)
 build/$(1)/5_groute.odb: build/$(1)/stamps/groute.md5
 	$$(call run_stage,$(1),$$(PNR) flow/groute.tcl,5_groute)
 build/$(1)/5_groute.png: build/$(1)/5_groute.odb
 	$$(call picture,$(1),4_place.def,5_groute.png,$$(call congestion_view,$(1)))
 
-build/$(1)/stamps/cts.md5: build/$(1)/4_place.odb flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/flop_vt.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl) constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/cts.md5: build/$(1)/4_place.odb flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/flop_vt.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl) constraints/$(1).func.sdc $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b)_ss.lib build/$(b)/views/$(b)_ff.lib) FORCE
 	$$(stamp)
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts.md5
 	$$(call run_stage,$(1),$$(PNR) flow/cts.tcl,4_cts)
 
-build/$(1)/stamps/route.md5: build/$(1)/4_cts.odb flow/common.tcl flow/route.tcl flow/flop_vt.tcl flow/port_buffers.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/route.tcl) constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/route.md5: build/$(1)/4_cts.odb flow/common.tcl flow/route.tcl flow/flop_vt.tcl flow/port_buffers.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/route.tcl) constraints/$(1).func.sdc $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b)_ss.lib build/$(b)/views/$(b)_ff.lib) FORCE
 	$$(stamp)
 build/$(1)/5_route.odb: build/$(1)/stamps/route.md5
 	$$(call run_stage,$(1),$$(PNR) flow/route.tcl,5_route)

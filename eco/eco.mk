@@ -80,6 +80,11 @@ ECO_TOP := build/pme_engine_eco
 ECO_TOP_ENV := BLOCKS="pme_tile pme_collector" BLOCK_DIRS="pme_tile=$(ECO_TILE)"
 ECO_TOP_BLOCKS := $(ECO_TILE)/views/pme_tile.lef $(ECO_TILE)/views/pme_tile_ss.lib build/pme_collector/views/pme_collector.lef \
   build/pme_collector/views/pme_collector_ss.lib
+# the event ready path's two cells, for this top's tree (flow/pme_engine/route.tcl)
+ECO_TOP_READY := READY_PORT_BUFFER=BUFx4_ASAP7_75t_R READY_BUFFER=BUFx2_ASAP7_75t_R
+# the placement, tree and route stages time the partitions by their views, so those views are inputs of theirs too
+ECO_TOP_TIMING_VIEWS := $(ECO_TILE)/views/pme_tile_ss.lib $(ECO_TILE)/views/pme_tile_ff.lib \
+  build/pme_collector/views/pme_collector_ss.lib build/pme_collector/views/pme_collector_ff.lib
 
 $(ECO_TOP)/stamps/synth.md5: $(ECO_RTL) tools/synth.tcl tools/tools.mk flow/common.tcl constraints/pme_engine.func.sdc FORCE
 	$(stamp)
@@ -96,20 +101,20 @@ $(ECO_TOP)/stamps/pdn.md5: $(ECO_TOP)/2_floorplan.odb flow/common.tcl flow/pdn.t
 $(ECO_TOP)/3_pdn.odb: $(ECO_TOP)/stamps/pdn.md5
 	$(call eco_stage,$(ECO_TOP),pme_engine,$(PNR) flow/pdn.tcl,$(ECO_TOP_ENV),3_pdn)
 
-$(ECO_TOP)/stamps/place.md5: $(ECO_TOP)/3_pdn.odb flow/common.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/pme_engine/settings.tcl constraints/pme_engine.func.sdc FORCE
+$(ECO_TOP)/stamps/place.md5: $(ECO_TOP)/3_pdn.odb flow/common.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/pme_engine/settings.tcl constraints/pme_engine.func.sdc $(ECO_TOP_TIMING_VIEWS) FORCE
 	$(stamp)
 $(ECO_TOP)/4_place.odb: $(ECO_TOP)/stamps/place.md5
 	$(call eco_stage,$(ECO_TOP),pme_engine,$(PNR) flow/place.tcl,$(ECO_TOP_ENV),4_place)
 
-$(ECO_TOP)/stamps/cts.md5: $(ECO_TOP)/4_place.odb flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/flop_vt.tcl flow/pme_engine/settings.tcl flow/pme_engine/cts.tcl constraints/pme_engine.func.sdc FORCE
+$(ECO_TOP)/stamps/cts.md5: $(ECO_TOP)/4_place.odb flow/common.tcl flow/cts.tcl flow/scan_reorder.tcl flow/port_clocks.tcl flow/flop_vt.tcl flow/pme_engine/settings.tcl flow/pme_engine/cts.tcl constraints/pme_engine.func.sdc $(ECO_TOP_TIMING_VIEWS) FORCE
 	$(stamp)
 $(ECO_TOP)/4_cts.odb: $(ECO_TOP)/stamps/cts.md5
 	$(call eco_stage,$(ECO_TOP),pme_engine,$(PNR) flow/cts.tcl,$(ECO_TOP_ENV),4_cts)
 
-$(ECO_TOP)/stamps/route.md5: $(ECO_TOP)/4_cts.odb flow/common.tcl flow/route.tcl flow/flop_vt.tcl flow/port_buffers.tcl flow/pme_engine/settings.tcl flow/pme_engine/route.tcl constraints/pme_engine.func.sdc FORCE
+$(ECO_TOP)/stamps/route.md5: $(ECO_TOP)/4_cts.odb flow/common.tcl flow/route.tcl flow/flop_vt.tcl flow/port_buffers.tcl flow/pme_engine/settings.tcl flow/pme_engine/route.tcl constraints/pme_engine.func.sdc $(ECO_TOP_TIMING_VIEWS) eco/eco.mk FORCE
 	$(stamp)
 $(ECO_TOP)/5_route.odb: $(ECO_TOP)/stamps/route.md5
-	$(call eco_stage,$(ECO_TOP),pme_engine,$(PNR) flow/route.tcl,$(ECO_TOP_ENV),5_route)
+	$(call eco_stage,$(ECO_TOP),pme_engine,$(PNR) flow/route.tcl,$(ECO_TOP_ENV) $(ECO_TOP_READY),5_route)
 
 $(ECO_TOP)/stamps/final.md5: $(ECO_TOP)/5_route.odb flow/common.tcl flow/final.tcl flow/gds_merge.py constraints/pme_engine.func.sdc $(ECO_TILE)/6_final.gds FORCE
 	$(stamp)
@@ -136,7 +141,7 @@ doc/images/pme_tile_eco.png: $(ECO_TILE)/6_final.odb
 	@printf '%s\n' 'set skip_platform_read 1' 'source flow/common.tcl' 'read_lef $$tech_lef' \
 	  'foreach lef [concat $$cell_lefs $$memory_lefs] { read_lef $$lef }' 'read_def $(ECO_TILE)/6_final.def' \
 	  'set changes [open $(ECO_TILE)/reports/eco_changes.txt]' 'set added {}' \
-	  'foreach line [split [read $$changes] "\n"] { if {[lindex $$line 0] eq "added"} { lappend added [lindex $$line 1] } }' \
+	  'foreach line [split [read $$changes] "\n"] { set fields [split $$line " "]; if {[lindex $$fields 0] eq "added"} { lappend added [lindex $$fields 1] } }' \
 	  'gui::show {' 'gui::set_display_controls "Nets/*" visible false' \
 	  'gui::set_display_controls "Instances/Physical/*" visible false' \
 	  'foreach name $$added { gui::highlight_inst $$name 0 }' 'gui::fit' \

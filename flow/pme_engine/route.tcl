@@ -17,13 +17,22 @@ if {[llength $ready_chain]} {
   puts "ready path: hold buffers taken out: $ready_chain"
   remove_buffers {*}$ready_chain
 }
-insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -load_pins [get_pins u_collector/m_axis_tready] \
+# A rebuilt top whose tree lands otherwise can name both cells: the top with the anchored-literal ECO tile read +31.0 ps
+# of setup and -7.7 ps of hold with the port's BUFx2 that repair had chosen, so its make rule names the frozen top's
+# BUFx4 for the port and an RVT BUFx2 in front of the pin (READY_PORT_BUFFER, READY_BUFFER)
+set ready_cell BUFx3_ASAP7_75t_L
+if {[info exists ::env(READY_BUFFER)]} {
+  set ready_cell $::env(READY_BUFFER)
+}
+insert_buffer -buffer_cell $ready_cell -load_pins [get_pins u_collector/m_axis_tready] \
   -buffer_name ready_hold -net_name ready_hold
 set ready_pin [[ord::get_db_block] findITerm u_collector/m_axis_tready]
 set ready_buffer [[[$ready_pin getNet] getFirstOutput] getInst]
 set port_buffer [[[[$ready_buffer findITerm A] getNet] getFirstOutput] getInst]
 set port_master [[$port_buffer getMaster] getName]
-if {[regsub {_ASAP7_75t_L$} $port_master {_ASAP7_75t_R} slower_master]} {
+if {[info exists ::env(READY_PORT_BUFFER)]} {
+  $port_buffer swapMaster [[ord::get_db] findMaster $::env(READY_PORT_BUFFER)]
+} elseif {[regsub {_ASAP7_75t_L$} $port_master {_ASAP7_75t_R} slower_master]} {
   $port_buffer swapMaster [[ord::get_db] findMaster $slower_master]
 }
 puts "ready path: [$port_buffer getName] [[$port_buffer getMaster] getName], [$ready_buffer getName]"
