@@ -75,7 +75,7 @@
  
    for (genvar half = 0; half < HALVES; half++) begin : g_half
      logic enable;
-@@ -198,10 +223,54 @@
+@@ -198,10 +223,55 @@
        lane_valid4 <= '0;
        slot_valid4 <= '0;
        last4 <= 1'b0;
@@ -90,10 +90,11 @@
 +
 +  // The flags and chain bits reach the mask registers of the first positions over three cycles, a multicycle
 +  // exception of the ECO's constraints, which is safe only while no beat is in or entering stages 3 and 4
-+  // when they are written or cleared.
++  // when they are written or cleared. The check starts after time 0, where a simulation that starts from random
++  // register values has not yet seen reset.
 +  always_ff @(posedge clk) begin
 +    if (!rst && (request_clear || (request_valid && request_write && request_addr[7:6] inside {2'b01, 2'b10}))) begin
-+      assert (!(adv && txt_valid) && slot_valid3 == '0 && slot_valid4 == '0);
++      assert ($time == 0 || (!(adv && txt_valid) && slot_valid3 == '0 && slot_valid4 == '0));
 +    end
 +  end
 +
@@ -130,7 +131,7 @@
      end
    end
  
-@@ -227,7 +296,7 @@
+@@ -227,7 +297,7 @@
        );
  
        always_ff @(posedge gated_clk) begin
@@ -167,7 +168,7 @@
    logic [31:0] read_data;
  
    // request decode
-@@ -88,6 +93,42 @@
+@@ -88,6 +93,43 @@
      assign segment_view[index] = '0;
    end
  
@@ -175,8 +176,9 @@
 +  // Reset and the clear reach the flags through a register of their own, a cycle later: the rst pin arrives late in
 +  // the cycle and fans out to all 64 flags, whose clear missed setup by up to 70 ps when taken from it directly. No
 +  // flag is read or written in the cycle after reset or the clear (the request registers are cleared by reset, and
-+  // the clear stops the request queue for the whole clear), which an assertion below holds, so the flags read and
-+  // match as if cleared at once.
++  // the clear stops the request queue for the whole clear), which an assertion below holds from the first clock edge
++  // after time 0, where a simulation from random register values has not yet seen reset, so the flags read and match
++  // as if cleared at once.
 +  logic flag_clear;
 +
 +  always_ff @(posedge clk) begin
@@ -185,7 +187,7 @@
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst && flag_clear) begin
-+      assert (!(cfg_valid && cfg_addr[7:6] == 2'b10));
++      assert ($time == 0 || !(cfg_valid && cfg_addr[7:6] == 2'b10));
 +    end
 +  end
 +
@@ -210,7 +212,7 @@
    // segment 0 always starts a literal, whatever its chain bit holds
    assign chain[0] = 1'b0;
  
-@@ -150,6 +191,18 @@
+@@ -150,6 +192,18 @@
      end
    end
  
