@@ -127,7 +127,7 @@ Second review
 Mutants that survive the benches
 --------------------------------
 
-Sign-off's mutant check leaves three mutants alive. Each is proved to change no output at its level's ports, by a miter of the original and the mutated RTL that ``make check-mutant-proofs`` builds from the patches in ``tests/cases/`` and decides by induction; the same proof finds the difference in a mutant that the benches catch (tile 0 and 13, collector 17), which shows that it can fail. No bench can catch an equivalent mutant, so none was written, and the design is unchanged.
+Sign-off's mutant check leaves three mutants alive in the frozen design, and two in the ECO tile. Each is proved to change no output at its level's ports, by a miter of the original and the mutated RTL that ``make check-mutant-proofs`` builds from the patches in ``tests/cases/`` and decides by induction; the same proof finds the difference in a mutant that the benches catch (tile 0 and 13, collector 17), which shows that it can fail. No bench can catch an equivalent mutant, so none was written, and the design is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +149,16 @@ Sign-off's mutant check leaves three mutants alive. Each is proved to change no 
      - Bank 3 is written in every write cycle, whether its slot is valid or not.
      - An invalid slot writes at the bank's write pointer, ahead of any entry that can be read, and the next valid write overwrites it.
      - ``make check-mutant-proofs``: equivalent (with the buffer lemma)
+   * - ECO tile 13
+     - Tile 12's change, drawn again on the anchored-literal ECO's patched copy.
+     - As for tile 12; the ECO reads no slot's lane.
+     - ``make check-mutant-proofs`` (``mutant_tile_eco_13``, on the patched copy): equivalent
+   * - ECO tile 97
+     - Tile 93's change, drawn again on the patched copy.
+     - As for tile 93; the ECO's flags and record start take no part of the flush request.
+     - ``make check-mutant-proofs`` (``mutant_tile_eco_97``, on the patched copy): equivalent
+
+The ECO tile's draw (sign-off of the ECO tile, record pme_tile_eco-02) caught 29 of 30 mutants; its two survivors are the frozen tile's 12 and 93 again, and each proof ran on the patched copy, not on the frozen RTL.
 
 Review of the anchored-literal ECO
 ----------------------------------

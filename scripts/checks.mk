@@ -183,6 +183,7 @@ check-clock-tree-case:
 # each patch changes a copy of one level's RTL, and its header says whether the change shows at the level's ports;
 # a header may also name macro models to read as logic, a lemma, and the registers that may differ (all others
 # must then stay equal)
+# a header line 'source: eco' takes the anchored-literal ECO's patched copy (build/eco/rtl) in place of rtl/
 # the induction must see one cycle less than the bounded search, which covers its start
 MUTANT_CASES := $(basename $(notdir $(wildcard tests/cases/mutant_*.patch)))
 MUTANT_FRAMES ?= 3
@@ -192,15 +193,15 @@ MUTANT_BUDGET ?= 3600
 mutant_field = $(shell sed -n 's/^# $(2): //p' tests/cases/$(1).patch)
 
 define mutant_rules
-mutant-proof-$(1): tests/cases/$(1).patch scripts/mutant_read.tcl scripts/mutant_product.py scripts/mutant_miter.tcl $(5)
+mutant-proof-$(1): tests/cases/$(1).patch scripts/mutant_read.tcl scripts/mutant_product.py scripts/mutant_miter.tcl $(5) $(if $(filter eco,$(7)),eco-sources)
 	@rm -rf $(CHECKS)/$(1)
 	@mkdir -p $(CHECKS)/$(1)
 	@test -n "$(2)" -a -n "$(3)" || { echo "$(1): the patch names no level or no expected result"; exit 1; }
-	@cp -r rtl $(CHECKS)/$(1)/rtl
+	@cp -r $(if $(filter eco,$(7)),build/eco/rtl,rtl) $(CHECKS)/$(1)/rtl
 	@patch -s -p1 -d $(CHECKS)/$(1) < tests/cases/$(1).patch
 	@start=$$$$(date +%s); \
 	  export MUTANT_LEVEL=$(2) MUTANT_MODELS="$(4)" MUTANT_BOXES="$(filter-out $(4),$(wildcard tb/macros/*.sv))"; \
-	  MUTANT_SOURCES="$$(RTL)" MUTANT_JSON=$(CHECKS)/$(1)/gold.json \
+	  MUTANT_SOURCES="$(if $(filter eco,$(7)),$$(ECO_RTL),$$(RTL))" MUTANT_JSON=$(CHECKS)/$(1)/gold.json \
 	    $$(call formal,scripts/mutant_read.tcl,$(CHECKS)/$(1)/gold.log) > /dev/null 2>&1 || { grep -m 3 ERROR $(CHECKS)/$(1)/gold.log; exit 1; }; \
 	  MUTANT_SOURCES="$$(addprefix $(CHECKS)/$(1)/,$$(RTL))" MUTANT_JSON=$(CHECKS)/$(1)/gate.json \
 	    $$(call formal,scripts/mutant_read.tcl,$(CHECKS)/$(1)/gate.log) > /dev/null 2>&1 || { grep -m 3 ERROR $(CHECKS)/$(1)/gate.log; exit 1; }; \
@@ -227,7 +228,7 @@ mutant-proof-$(1): tests/cases/$(1).patch scripts/mutant_read.tcl scripts/mutant
 .PHONY: mutant-proof-$(1)
 endef
 
-$(foreach case,$(MUTANT_CASES),$(eval $(call mutant_rules,$(case),$(call mutant_field,$(case),level),$(call mutant_field,$(case),expected),$(call mutant_field,$(case),models),$(call mutant_field,$(case),lemma),$(call mutant_field,$(case),differ))))
+$(foreach case,$(MUTANT_CASES),$(eval $(call mutant_rules,$(case),$(call mutant_field,$(case),level),$(call mutant_field,$(case),expected),$(call mutant_field,$(case),models),$(call mutant_field,$(case),lemma),$(call mutant_field,$(case),differ),$(call mutant_field,$(case),source))))
 
 check-mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_CASES))
 
