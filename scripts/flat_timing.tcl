@@ -232,7 +232,14 @@ if {$variant eq "eco"} {
   foreach {instance level} $partitions {
     if {$level ne "pme_tile"} continue
     set anchor_sources [get_cells -quiet [list $instance/u_config.anchor* $instance/u_config.segment*]]
-    set start_masks [get_cells -quiet -regexp "$instance/g_mask_half\\\[\[01\]\\\]\\.g_lane\\\[\[0-7\]\\\]\\.value\\\[(0|8|16|24|32|40|48|56|64|72|80|88|96|104|112|120|128|136|144|152|160|168|176|184|192|200|208|216|224|232|240|248)\\\]\\\$.*"]
+    # the first position of each segment is every eighth bit of a mask register; the names are matched here, since a
+    # regular expression with the partition's path found none of them in a hierarchical session
+    set start_masks {}
+    foreach cell [get_cells -quiet $instance/g_mask_half*] {
+      if {[regexp {value\\?\[([0-9]+)\\?\]\$} [get_full_name $cell] -> bit] && $bit % 8 == 0 && $bit < 256} {
+        lappend start_masks $cell
+      }
+    }
     if {[llength $start_masks] != 512 || ![llength $anchor_sources]} {
       puts "flat $mode $corner FAIL: the ECO's exception matches [llength $anchor_sources] sources and [llength $start_masks] of 512 mask registers in $instance"
       exit 1
