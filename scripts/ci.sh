@@ -72,15 +72,25 @@ until [ -e "$out/pme_tile.flow-done" ] && [ -e "$out/pme_collector.flow-done" ];
     sleep 10
 done
 
-# the ECO on the frozen tile's routed database, and the top rebuilt with it
-# the ECO levels' sign-off layout checks are left out until the ECO tile's timing closes (README, Open items)
+# the ECO on the frozen tile's routed database, and the top rebuilt with it, each with its layout checks and the
+# frozen check against the frozen level's final layout
 eco_lane() {
-    step flow-eco make pme_tile_eco-final pme_tile_eco-views pme_engine_eco-final
+    if step flow-eco make pme_tile_eco-final pme_tile_eco-views pme_engine_eco-final; then
+        step layout-pme_tile_eco signoff run signoff/pme_tile_eco.toml -j $layout_threads \
+            --only frozen,sdc,constrained,exceptions,placement,macros,grid,routing,slack --out "$out/layout-pme_tile_eco"
+        # the top's frozen check compares with the frozen top's final layout
+        until [ -e "$out/pme_engine.flow-done" ]; do
+            sleep 10
+        done
+        step layout-pme_engine_eco signoff run signoff/pme_engine_eco.toml -j $layout_threads \
+            --only frozen,sdc,constrained,exceptions,placement,macros,grid,routing,slack --out "$out/layout-pme_engine_eco"
+    fi
 }
 
 # the top on the partitions' views, then the checks that read every level's layout, side by side
 eco_lane &
 step flow-pme_engine make pme_engine-final
+touch "$out/pme_engine.flow-done"
 layout_checks pme_engine &
 equivalence_lane() {
     step equivalence make -j 3 check-equiv EQUIV_STAGE=6_final
@@ -97,4 +107,4 @@ wait
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
