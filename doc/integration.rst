@@ -150,14 +150,19 @@ The ECO views replace the frozen ones as a set. The tile's outline, pins and pin
 =============================  =========================================================================================
 view                           change from the frozen design
 =============================  =========================================================================================
-tile GDS, DEF, netlist, SPEF   1,748 cells added (67 registers), 63 removed, 513 registers reconnected, no frozen cell moved
-tile Liberty                   the same pins, with the timing of the ECO tile's port paths
+tile GDS, DEF, netlist, SPEF   1,773 cells added (69 registers, 95 tap buffers, 7 clock leaf buffers), 1 removed, 512 mask
+                               registers and the ``cfg_rdata[0]`` port buffer reconnected, no frozen cell moved or resized
+tile Liberty                   the same pins, with the timing of the ECO tile's port paths; the views read the ECO's
+                               exceptions, so the minimum period (896.0 ps at SS) honours the three-cycle paths
 tile constraints               the frozen ones, then ``eco/pme_tile_eco.func.sdc`` (the flags' three-cycle exception)
-top netlist and layout         rebuilt from the patched RTL on the ECO tile's views, with the frozen floorplan and pins
+top netlist and layout         rebuilt from the patched RTL on the ECO tile's views, with the frozen floorplan and pins;
+                               its own clock tree, whose insertion delay differs from the frozen top's (below)
 register map                   ``ANCHOR`` at tile offsets 0x80 to 0xBF (Kimberlite-PME interface)
 =============================  =========================================================================================
 
-The ECO's views are built by ``make pme_tile_eco-views pme_engine_eco-final`` into ``build/pme_tile_eco/`` and ``build/pme_engine_eco/``, and ``make handoff`` collects both sets. The ECO tile does not meet setup yet (record pme_tile_eco-00), and neither ECO level has had a sign-off run, so the ECO views are not for integration yet.
+The ECO's views are built by ``make pme_tile_eco-views pme_engine_eco-final pme_engine_eco-views`` into ``build/pme_tile_eco/`` and ``build/pme_engine_eco/``, and ``make handoff`` collects both sets. The ECO tile gives SIGNOFF PASS (record pme_tile_eco-02), and flat timing of the ECO engine passes (setup +8.2 ps at SS, hold +2.1 ps at FF, ``make check-flat-timing FLAT_VARIANT=eco``). The ECO top's verdict is in the README.
+
+Read-back of a flag goes through its own register, ``flag_rdata``, ORed into ``cfg_rdata[0]`` after the frozen read data register, so the ``cfg_rdata[0]`` pin's output path has one more gate than in the frozen tile; the tile's Liberty carries it. The flags are cleared a cycle after ``rst`` and after the clear; no request can reach a tile in that cycle (Kimberlite-PME specification, section Anchored literals).
 
 Sign-off status
 ---------------

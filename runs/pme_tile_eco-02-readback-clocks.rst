@@ -65,4 +65,21 @@ Run M: with the clear registered, the flags' inputs met, and the worst path beca
 Sign-off of run O
 -----------------
 
-See the section below, written from ``signoff run signoff/pme_tile_eco.toml --record``.
+``signoff run signoff/pme_tile_eco.toml --record`` under sign-off 1.6d, on the build of commit 4c2cfcc: SIGNOFF PASS, 29 checks passed; antenna (no rules in the kit), rebuilt, levels, faults and record not applicable. Commit c9de68f changed only two assertions of the patched RTL (the netlists stayed byte for byte the same), and the whole run made again on it, with 14 threads, gave the same verdict and figures.
+
+==========================  ====================================================================================
+check                       figures
+==========================  ====================================================================================
+frozen                      ports, pins, pin order, outline and placement of frozen cells: 0 changes each; 1,773
+                            cells added, 1 removed (``_23090_``, listed under except), 0 resized, 0 moved; 8,546
+                            nets routed again
+slack                       setup +12.9 ps (func, SS, ``txt_keep[5]`` to ``slot_select[47]``), hold +10.5 ps (FF)
+clocks                      port skew 15.4 ps at SS against 45; mean arrival 318.0 ps at SS; clock slew 39.5 ps
+ir                          0.44% VDD, 0.47% VSS against 0.75%
+drc, routing, lvs           0 violations, 0 opens, 0 shorts
+mutants                     29 of 30 caught (96.7%), control 19 of 20; survivors 13 and 97 are the frozen tile's
+                            mutants 12 and 93 on the patched copy (``make check-mutant-proofs``)
+coverage                    lines 100%, branches 100%
+==========================  ====================================================================================
+
+The picture of the changed region is ``doc/images/pme_tile_eco.png`` (``make doc/images/pme_tile_eco.png``), with the added cells highlighted.

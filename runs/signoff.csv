@@ -30,6 +30,22 @@ pme_engine,setup_slack_ns,0.006443
 pme_engine,synth_cells,5372
 pme_engine,timed_endpoints,12896
 pme_engine,wire_length_um,671016
+pme_engine_eco,bench_burst_text_gbps,8.889
+pme_engine_eco,bench_first_event_cycles,18
+pme_engine_eco,bench_text_gbps,8.889
+pme_engine_eco,cell_area_um2,2234.04
+pme_engine_eco,core_area_um2,290466
+pme_engine_eco,die_area_um2,291758
+pme_engine_eco,excepted_endpoints,388
+pme_engine_eco,exceptions,14
+pme_engine_eco,hold_slack_ns,0.002741
+pme_engine_eco,max_delays_ns,0.9
+pme_engine_eco,period_ns,0.9
+pme_engine_eco,power_mw,492.279
+pme_engine_eco,setup_slack_ns,0.00628
+pme_engine_eco,synth_cells,5346
+pme_engine_eco,timed_endpoints,12896
+pme_engine_eco,wire_length_um,669450
 pme_tile,bench_burst_text_gbps,8.889
 pme_tile,bench_first_event_cycles,18
 pme_tile,bench_text_gbps,8.889
@@ -46,3 +62,19 @@ pme_tile,setup_slack_ns,0.022489
 pme_tile,synth_cells,19284
 pme_tile,timed_endpoints,33882
 pme_tile,wire_length_um,908947
+pme_tile_eco,bench_burst_text_gbps,8.889
+pme_tile_eco,bench_first_event_cycles,18
+pme_tile_eco,bench_text_gbps,8.889
+pme_tile_eco,cell_area_um2,4404.01
+pme_tile_eco,core_area_um2,43667.2
+pme_tile_eco,die_area_um2,44703.9
+pme_tile_eco,excepted_endpoints,9218
+pme_tile_eco,exceptions,6
+pme_tile_eco,hold_slack_ns,0.010533
+pme_tile_eco,multicycles,6
+pme_tile_eco,period_ns,0.9
+pme_tile_eco,power_mw,112.289
+pme_tile_eco,setup_slack_ns,0.012924
+pme_tile_eco,synth_cells,20342
+pme_tile_eco,timed_endpoints,34020
+pme_tile_eco,wire_length_um,955479
