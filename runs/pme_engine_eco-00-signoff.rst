@@ -30,4 +30,4 @@ levels                      failed: the ECO tile's whole run predates a change o
                             machine
 ==========================  ====================================================================================
 
-The whole runs of the ECO tile and of the frozen collector were then made again, and the ECO top's result after them is below.
+The whole runs of the ECO tile (SIGNOFF PASS, record pme_tile_eco-02) and of the frozen collector (SIGNOFF PASS, 28 passed) were then made again on this machine, and the ECO top's whole run again, ``-j 14 --record`` on commit 1739ac5: SIGNOFF OPEN, 29 checks passed, ``levels`` among them, and ``ir`` open on its two 'tool:' rows (6.82% VDD, 6.96% VSS), in 2,568 s. Setup +6.3 ps and hold +2.7 ps as before; power 528.6 mW at TT on the workload test. The top with the ECO is not signed off, for the same reason as the frozen top.

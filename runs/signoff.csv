@@ -41,7 +41,7 @@ pme_engine_eco,exceptions,14
 pme_engine_eco,hold_slack_ns,0.002741
 pme_engine_eco,max_delays_ns,0.9
 pme_engine_eco,period_ns,0.9
-pme_engine_eco,power_mw,492.279
+pme_engine_eco,power_mw,528.587
 pme_engine_eco,setup_slack_ns,0.00628
 pme_engine_eco,synth_cells,5346
 pme_engine_eco,timed_endpoints,12896
