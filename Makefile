@@ -198,7 +198,8 @@ signoff: $(signoff_builds)
 	    $(MAKE) check-scan SCAN_STAGE=6_final || status=1; \
 	    $(MAKE) check-equiv EQUIV_STAGE=6_final || status=1; \
 	    $(MAKE) check-reset check-floorplan check-cases check-equiv-cases check-flat-timing-case || status=1;) \
-	  $(if $(filter $(signoff_eco),$(signoff_levels)),$(MAKE) check-flat-timing FLAT_SOURCE=signoff FLAT_VARIANT=eco || status=1;) \
+	  $(if $(filter $(signoff_eco),$(signoff_levels)),$(MAKE) check-flat-timing FLAT_SOURCE=signoff FLAT_VARIANT=eco || status=1; \
+	    $(MAKE) check-clock-tree CLOCK_VARIANT=eco || status=1;) \
 	  exit $$status
 
 .PHONY: signoff

@@ -79,6 +79,8 @@ skew, collector alone       31.3                 30.0                 32.1
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and each enters its own synchroniser inside the engine. The constraints bound each pin to its synchroniser at 0.9 ns with no hold check, and the chip has only to deliver a clean edge. Minimum widths, the cycle from which the ports stop accepting transfers, and what a reset of one domain alone does are given in Kimberlite-PME interface, section Resets. ``rst_n`` can be driven for each engine separately, and the engine's ring station keeps passing other engines' frames while its core is in reset. ``ring_rst_n`` cannot, as the next section explains.
 
+Order at power-up. Both clocks must run while the resets are asserted, because each reset reaches its domain's registers through a synchroniser on its own clock, as a synchronous reset, and the core's reset is handed over to the ring station through a handshake between the clocks. The interface defines no order between the two resets: the station refuses every request for this engine until the core has left reset and the handshake has finished, a few ring cycles after the later of the two rises. A ring master that starts loading tables before then sees its first request refused, and resends it with ``restart`` set, as after any refusal (Kimberlite-PME interface, section Configuration ring). Tables are written only while ``run`` is clear, which it is after every core reset.
+
 Ring chain
 ----------
 
@@ -106,6 +108,26 @@ every port in shift mode                                      in, out    own clo
 ============================================================  =========  ============  =====================
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R``, and outputs drive 5 fF, or 10 fF on ``m_axis_``. A chip that times the engine from its ``clk`` pin instead uses the budgets derived in Kimberlite-PME specification, section Clock latency and port budgets.
+
+Each partition's ports carry a budget of their own, split from the 873 ps left after uncertainty between the top's path to the pin and the partition's path from it, and counted from the mean arrival of the partition's registers. A tool that times a partition alone, or a chip that reuses a partition, takes them from the partition's constraints (``constraints/pme_tile.func.sdc``, ``constraints/pme_collector.func.sdc``); Kimberlite-PME specification, section Partition port budgets, gives each with its reason. In short, outside the partition:
+
+=========================================================================  =========  ========  ========
+ports                                                                      direction  tile      collector
+=========================================================================  =========  ========  ========
+``cls_code`` (earliest change 150 ps)                                      in         700 ps    --
+``txt_valid``, ``txt_keep``, ``txt_last``                                  in         375 ps    --
+``hit_valid``, ``hit_keep``, ``hit_last``, ``hit_found``, ``hit_lane``     in         --        550 ps
+``hit_found``, ``hit_lane``                                                out        500 ps    --
+``adv``                                                                    in         150 ps    150 ps
+``adv_early``                                                              out        --        450 ps
+``rst``                                                                    in         200 ps    200 ps
+``cfg_`` requests, ``cfg_flush``, ``cfg_clear`` (tile only)                in         250 ps    250 ps
+``cfg_rdata``, ``cfg_busy`` (tile), ``idle`` (collector)                   out        450 ps    450 ps
+``m_axis_`` data and ``m_axis_tready``                                     out, in    --        500 ps
+``scan_in``, ``scan_out``                                                  in, out    450 ps    450 ps
+=========================================================================  =========  ========  ========
+
+The ECO tile keeps the frozen tile's budgets; its constraints add only the anchor flags' three-cycle exception inside the tile.
 
 Power
 -----

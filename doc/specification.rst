@@ -527,35 +527,37 @@ The sign-off timing counts port budgets from the mean clock arrival of the level
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Between the top and a partition each path runs from register to register on one balanced clock. The 873 ps left after uncertainty is split between the two levels. The figures are the maximum input or output delay in each partition's constraints and the time that remains inside it. Minimum delays are 0.
+Between the top and a partition each path runs from register to register on one balanced clock. The 873 ps left after uncertainty is split between the two levels. The figures are the maximum input or output delay in each partition's constraints, counted like the engine's from the mean clock arrival of the partition's registers, and the time that remains inside it. Minimum delays are 0, except on the class codes, whose earliest change is the class SRAM's read less its derate (150 ps).
 
 ===========================================================  =========  ========  ============  ==============================================
 tile ports                                                   direction  outside   inside        outside share
 ===========================================================  =========  ========  ============  ==============================================
-``cls_code``, ``txt_valid``, ``txt_keep``, ``txt_last``      in         600 ps    273 ps        class SRAM read (218 ps, 10% derate), spine repeaters to the far tiles
+``cls_code``                                                 in         700 ps    173 ps        class SRAM read (218 ps, 10% derate) and about 500 um of repeated spine to the east tiles; the input register sits at the pins
+``txt_valid``, ``txt_keep``, ``txt_last``                    in         375 ps    498 ps        the top's copy of the metadata register beside each tile; the tile works out its packing selects (about ten cells)
 ``adv``                                                      in         150 ps    723 ps        register beside the tile, the rest for the clock gates
 ``rst``                                                      in         200 ps    673 ps        register beside the tile
-``cfg_`` requests, ``cfg_flush``, ``cfg_clear``              in         450 ps    423 ps        spine register of the ``cfg_`` bus
-``cfg_rdata``, ``cfg_busy``                                  out        450 ps    423 ps        return to the control logic
-``hit_found``, ``hit_lane``                                  out        500 ps    373 ps        spine wire to the stage 8 register
+``cfg_`` requests, ``cfg_flush``, ``cfg_clear``              in         250 ps    623 ps        spine registers of the ``cfg_`` bus and their wire
+``cfg_rdata``, ``cfg_busy``                                  out        450 ps    423 ps        the top selects among the partitions before its register
+``hit_found``, ``hit_lane``                                  out        500 ps    373 ps        spine wire to the stage 8 register, up to 125 um from the tile edge
 ``scan_in``, ``scan_out`` (functional mode)                  in, out    450 ps    423 ps        as the top's other ports
 ===========================================================  =========  ========  ============  ==============================================
 
 ===========================================================  =========  ========  ============  ==============================================
 collector ports                                              direction  outside   inside        outside share
 ===========================================================  =========  ========  ============  ==============================================
-``hit_valid``, ``hit_keep``, ``hit_last``                    in         500 ps    373 ps        stage 8 register anywhere along the spine
-``hit_found``, ``hit_lane``                                  in         500 ps    373 ps        stage 8 register anywhere along the spine
+``hit_valid``, ``hit_keep``, ``hit_last``                    in         550 ps    323 ps        stage 8 register up to 650 um away along the spine
+``hit_found``, ``hit_lane``                                  in         550 ps    323 ps        the same
 ``adv``                                                      in         150 ps    723 ps        register beside the collector
 ``rst``                                                      in         200 ps    673 ps        register beside the collector
-``cfg_`` requests, ``cfg_flush``                             in         450 ps    423 ps        spine register of the ``cfg_`` bus
-``adv_early``                                                out        450 ps    423 ps        about 340 um to the mid-spine register
-``cfg_rdata``, ``idle``                                      out        450 ps    423 ps        about 700 um to the control logic
-``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``           out        695 ps    178 ps        top latency to the clock pin (220 ps), port wire (25 ps)
-``m_axis_tready``                                            in         475 ps    398 ps        450 ps outside the engine, port wire (25 ps)
+``cfg_`` requests, ``cfg_flush``                             in         250 ps    623 ps        spine registers of the ``cfg_`` bus and their wire
+``adv_early``                                                out        450 ps    423 ps        about 350 um to the mid-spine register
+``cfg_rdata``, ``idle``                                      out        450 ps    423 ps        the top selects among the partitions before its register
+``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``           out        500 ps    373 ps        450 ps outside the engine and up to 50 ps of the top's wire
+``m_axis_tready``                                            in         500 ps    373 ps        the same
+``scan_in``, ``scan_out`` (functional mode)                  in, out    450 ps    423 ps        as the top's other ports
 ===========================================================  =========  ========  ============  ==============================================
 
-The ``m_axis_`` figures of the collector are counted from its ``clk`` pin, not from the mean arrival. The 178 ps inside cover the latency to the output register as well. In the shift mode the scan ports have 4.0 ns outside of the 10 ns period at the top, and 4.5 ns at a partition, which also allows for the top's wiring to its pins.
+Closure moved three shares from the first split: the class codes' to 700 ps, when the top's spine to the east tiles needed it and the tile only a register at its pins; the metadata's to 375 ps, once the top kept a copy of its register beside each tile; and the ``cfg_`` requests' to 250 ps, since the spine drives the bus straight from its registers. The collector's ``m_axis_`` figures count from the mean arrival like the others, which credits them with the top's latency to the collector's registers. Flat timing across both levels (section Verification) checks every split. In the shift mode the scan ports have 4.0 ns outside of the 10 ns period at the top, and 4.5 ns at a partition, which also allows for the top's wiring to its pins.
 
 Verification
 ------------

@@ -162,9 +162,10 @@ check-ir-partitions-case:
 
 # clock insertion delay and skew at every level and across both levels, against the specification's targets
 CLOCK_SOURCE ?= signoff
+CLOCK_VARIANT ?= frozen
 
 check-clock-tree:
-	CLOCK_SOURCE=$(CLOCK_SOURCE) $(TIMER) scripts/clock_tree.tcl
+	CLOCK_SOURCE=$(CLOCK_SOURCE) CLOCK_VARIANT=$(CLOCK_VARIANT) $(TIMER) scripts/clock_tree.tcl
 
 # the bad case asks for a register skew that no tree meets, and the check must fail on it at the tile
 check-clock-tree-case:

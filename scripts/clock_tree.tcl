@@ -4,6 +4,8 @@
 #     CLOCK_SOURCE=flow the flow's 6_final.v and 6_final.spef (one extraction for every corner)
 #   CLOCK_LEVELS, CLOCK_CORNERS and CLOCK_MODES narrow the sessions, CLOCK_OUT takes the tables
 #   CLOCK_CASE=FILE is sourced after the targets, to show the check failing on a bad input
+#   CLOCK_VARIANT=eco measures the engine with the anchored-literal ECO: the ECO tile's and the ECO top's files
+#     (pme_tile_eco, pme_engine_eco) with the frozen collector's, into build/checks/clock_tree_eco by default
 # One session for each level, mode and corner, with one corner's libraries loaded. Figures are clock arrivals in ps,
 # midway between the early and the late arrival of the rising edge, as the port budgets count them.
 
@@ -16,16 +18,31 @@ foreach {name variable} {CLOCK_LEVELS levels CLOCK_CORNERS corners CLOCK_MODES m
   }
 }
 set source [expr {[info exists ::env(CLOCK_SOURCE)] ? $::env(CLOCK_SOURCE) : "signoff"}]
-set out [expr {[info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : "build/checks/clock_tree"}]
+set variant [expr {[info exists ::env(CLOCK_VARIANT)] ? $::env(CLOCK_VARIANT) : "frozen"}]
+if {$variant ni {frozen eco}} {
+  puts "clock tree: FAIL, CLOCK_VARIANT is frozen or eco, not $variant"
+  exit 1
+}
+set out [expr {[info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : ($variant eq "eco" ? "build/checks/clock_tree_eco" : "build/checks/clock_tree")}]
 set partitions {u_tile0 pme_tile u_tile1 pme_tile u_tile2 pme_tile u_tile3 pme_tile u_collector pme_collector}
 set columns {level mode corner clock group count min mean max skew offset}
+
+# build and sign-off folder of a level in the variant
+proc level_dir {level} {
+  global variant
+  if {$variant eq "eco" && $level in {pme_tile pme_engine}} {
+    return ${level}_eco
+  }
+  return $level
+}
 
 proc level_files {level corner} {
   global source
   set tag [dict get {ss SS tt TT ff FF} $corner]
+  set dir [level_dir $level]
   switch $source {
-    signoff { return [list build/signoff/$level/layout/final.v build/signoff/$level/parasitics/$tag.spef] }
-    flow { return [list build/$level/6_final.v build/$level/6_final.spef] }
+    signoff { return [list build/signoff/$dir/layout/final.v build/signoff/$dir/parasitics/$tag.spef] }
+    flow { return [list build/$dir/6_final.v build/$dir/6_final.spef] }
     default { error "CLOCK_SOURCE is signoff or flow, not $source" }
   }
 }
@@ -73,10 +90,12 @@ if {![info exists ::env(CLOCK_LEVEL)]} {
       lassign [lindex $queue 0] level mode corner stem
       set queue [lrange $queue 1 end]
       file delete -force $stem.log $stem.rc $stem.csv
-      set level_dir [expr {$level eq "flat" ? "pme_engine" : $level}]
+      set level_name [expr {$level eq "flat" ? "pme_engine" : $level}]
       set blocks [expr {$level eq "pme_engine" ? "pme_tile pme_collector" : ""}]
+      set block_dirs [expr {$variant eq "eco" ? "pme_tile=build/pme_tile_eco" : ""}]
       set command "env CLOCK_LEVEL=$level CLOCK_MODE=$mode CLOCK_CORNER=$corner CLOCK_SOURCE=$source CLOCK_OUT=$out\
-        LEVEL=$level_dir BUILD_DIR=build/$level_dir BLOCKS='$blocks' CORNER=$corner\
+        CLOCK_VARIANT=$variant LEVEL=$level_name BUILD_DIR=build/[level_dir $level_name] BLOCKS='$blocks'\
+        BLOCK_DIRS='$block_dirs' CORNER=$corner\
         [info nameofexecutable] -no_init -no_splash -threads 1 -exit [info script]"
       exec sh -c "$command > $stem.log 2>&1; echo \$? > $stem.rc" &
       lappend running $stem
@@ -176,6 +195,7 @@ if {![info exists ::env(CLOCK_LEVEL)]} {
   close $csv
   close $text
   puts [exec cat $out/clock_tree.txt]
+  puts "variant: $variant"
   puts [expr {$failed ? "clock tree: FAIL" : "clock tree: PASS"}]
   exit $failed
 }
@@ -282,6 +302,10 @@ if {$level eq "flat"} {
 
 set ::clock_tree_built 1
 read_sdc constraints/$top.$mode.sdc
+# the ECO tile's own exception follows the frozen constraints, as in its sign-off configuration
+if {$variant eq "eco" && $top eq "pme_tile" && $mode eq "func"} {
+  read_sdc eco/pme_tile_eco.func.sdc
+}
 set_propagated_clock [all_clocks]
 
 # scan enable free in the shift mode
