@@ -3,7 +3,8 @@
 The layout files come from each level's build folder, the parasitics of each corner from the level's whole sign-off
 run, and the constraints from constraints/ (with the ECO's own exceptions after them). Every file is copied into
 build/handoff/VARIANT/LEVEL/, and build/handoff/manifest.csv names its source, SHA-256 sum, the commit and the sign-off
-run of the level, and whether that run read the same file. A missing file fails the target.
+run of the level, and whether that run, or for a partition's file the top's run of the same variant, read the same
+file. A missing file fails the target.
 
 usage: handoff.py OUT
 """
@@ -51,6 +52,9 @@ def main():
     rows = []
     missing = []
     for variant, levels in VARIANTS.items():
+        # a partition's views are read by the top's run of the same variant, not by the partition's own
+        top_run = f"build/signoff/{levels['pme_engine'][1]}/report.json"
+        top_inputs = json.load(open(top_run)).get("inputs", {}) if os.path.exists(top_run) else {}
         for level, (build, run_name, extra_sdc) in levels.items():
             run = f"build/signoff/{run_name}"
             report_path = f"{run}/report.json"
@@ -75,7 +79,12 @@ def main():
                     continue
                 shutil.copyfile(source, os.path.join(target, name))
                 sha = digest(source)
-                judged = "yes" if source.startswith(run + "/") or inputs.get(source) == sha else "no"
+                if source.startswith(run + "/") or inputs.get(source) == sha:
+                    judged = "yes"
+                elif level != "pme_engine" and top_inputs.get(source) == sha:
+                    judged = "by the top's run"
+                else:
+                    judged = "no"
                 rows.append([variant, level, name, source, sha, source_commit, verdict, judged])
             for mode in ("func", "shift"):
                 sources = [f"constraints/{level}.{mode}.sdc"] + (extra_sdc if mode == "func" else [])
