@@ -61,21 +61,31 @@ clock          functional  shift    domain
 
 The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both. In shift mode both clocks come from the tester with ``scan_en`` at 1, and ``scan_en`` must be held at 0 in functional operation.
 
-The chip's tree must treat the ``clk`` pin as a sink with the engine's insertion delay below, because the port budgets count from the mean arrival at the engine's registers. The figures are clock arrivals at register clock pins with sign-off's extraction and propagated clocks, from ``make check-clock-tree`` on the whole sign-off runs of records pme_tile-08, pme_collector-02 and pme_engine-05 (in ps, func mode, mean with minimum and maximum).
+The chip's tree must treat the ``clk`` pin as a sink with the engine's insertion delay below, because the port budgets count from the mean arrival at the engine's registers. The figures are clock arrivals at register clock pins with sign-off's extraction and propagated clocks, from ``make check-clock-tree`` (frozen) and ``make check-clock-tree CLOCK_VARIANT=eco`` on the whole sign-off runs of ``make signoff`` on a clean checkout of commit a89f1f2 (in ps, func mode, mean with minimum and maximum; skew is maximum less minimum).
 
 ==========================  ===================  ===================  ===================
-``clk`` at                  SS                   TT                   FF
+frozen, ``clk`` at          SS                   TT                   FF
 ==========================  ===================  ===================  ===================
-top's registers             644 (619 to 658)     464                  361
-partitions' registers       680 (664 to 701)     487                  377
-tile clock pins             379 to 382           --                   --
-collector clock pin         368                  --                   --
-skew, top's registers       39.3                 29.5                 25.8
+top's registers             652 (626 to 665)     471 (450 to 479)     366 (348 to 372)
+partitions' registers       688 (671 to 710)     493 (482 to 512)     382 (371 to 404)
+partitions' clock pins      375 to 391           276 to 283           216 to 221
+skew, top's registers       39.1                 28.6                 24.5
 skew, tile alone            27.4                 22.0                 19.1
 skew, collector alone       31.3                 30.0                 32.1
 ==========================  ===================  ===================  ===================
 
-``ring_clk`` reaches the ring station's registers at 248 to 255 ps at SS. At SS the partitions' registers run 31 to 42 ps after the top's own, which the project's clock tree check reports against its 45 ps target as open (pending list, ``clock_tree_flat_balance``). Chips that time the engine from its ``clk`` pin instead find the event outputs 549 ps past their budget at SS (record pme_engine-04), because the collector's output registers are clocked 727 ps after the pin.
+==========================  ===================  ===================  ===================
+ECO, ``clk`` at             SS                   TT                   FF
+==========================  ===================  ===================  ===================
+top's registers             662 (647 to 677)     476 (465 to 483)     369 (361 to 377)
+partitions' registers       709 (695 to 776)     507 (493 to 554)     392 (379 to 429)
+partitions' clock pins      400 to 401           287 to 291           222 to 228
+skew, top's registers       30.2                 17.7                 16.5
+skew, tile alone            80.1                 59.5                 48.0
+skew, collector alone       31.3                 30.0                 32.1
+==========================  ===================  ===================  ===================
+
+``ring_clk`` reaches the ring station's registers at 252 to 257 ps at SS (248 to 258 ps with the ECO). At SS the partitions' registers run 30 to 42 ps after the top's own in the frozen engine and 44 to 49 ps in the ECO's, and the ECO tile's 64 anchor flag registers stand on clock leaf buffers of their own, up to 53 ps after the latest of the tile's other registers at SS; the project's clock tree check reports both against its 45 ps targets as open (pending list, ``clock_tree_flat_balance`` and ``clock_tree_eco_balance``). The chip balances the ECO engine to its own insertion delay, 10 ps later than the frozen engine's at SS. Chips that time the engine from its ``clk`` pin instead find the event outputs 610 ps past their budget at SS (586 ps with the ECO; the project's flat timing), because the collector's registers are clocked 671 to 703 ps after the pin at SS.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and each enters its own synchroniser inside the engine. The constraints bound each pin to its synchroniser at 0.9 ns with no hold check, and the chip has only to deliver a clean edge. Minimum widths, the cycle from which the ports stop accepting transfers, and what a reset of one domain alone does are given in Kimberlite-PME interface, section Resets. ``rst_n`` can be driven for each engine separately, and the engine's ring station keeps passing other engines' frames while its core is in reset. ``ring_rst_n`` cannot, as the next section explains.
 
@@ -178,7 +188,7 @@ tile Liberty                   the same pins, with the timing of the ECO tile's 
                                exceptions, so the minimum period (896.0 ps at SS) honours the three-cycle paths
 tile constraints               the frozen ones, then ``eco/pme_tile_eco.func.sdc`` (the flags' three-cycle exception)
 top netlist and layout         rebuilt from the patched RTL on the ECO tile's views, with the frozen floorplan and pins;
-                               its own clock tree, whose insertion delay differs from the frozen top's (below)
+                               its own clock tree, whose insertion delay differs from the frozen top's (section Clocks and resets)
 register map                   ``ANCHOR`` at tile offsets 0x80 to 0xBF (Kimberlite-PME interface)
 =============================  =========================================================================================
 
@@ -192,5 +202,6 @@ Sign-off status
 The engine is not signed off. ``signoff/pending`` lists each check that still fails with its figure and cause, and the README states the status. These open items concern integration:
 
 * The top's static drop reads 6.80% on VDD and 6.94% on VSS in the sign-off check against its 2.25% share. That analysis draws each partition's current at one node in the middle of each supply pin shape, which no mesh that M8 and M9 allow can feed within the limit (Kimberlite-PME specification, section Top grid). With each partition's current spread along its straps, the project's check reads 1.88% and 1.71% (record pme_engine-06). The figures take every feed point as an ideal supply, so they assume that the chip's mesh, bumps and package hold each of the engine's bumps at the nominal supply. Their own drop is outside the engine's 3% and is the chip's to budget.
-* The event outputs and ``s_axis_tready`` meet their budgets from the reference clock arrival. A chip that times the engine from its pin must allow the engine's insertion delay (section Clocks and resets) on the event outputs, which flat timing puts 610 ps past their budget from the pin at SS.
-* Flat timing across the levels passes in both modes at SS and FF (record pme_engine-07), at +8.3 ps of setup at SS and +7.4 ps of hold at FF.
+* The event outputs and ``s_axis_tready`` meet their budgets from the reference clock arrival. A chip that times the engine from its pin must allow the engine's insertion delay (section Clocks and resets) on the event outputs, which flat timing puts 610 ps past their budget from the pin at SS (586 ps with the ECO).
+* Flat timing across the levels passes in both modes at SS and FF, at +8.3 ps of setup at SS and +7.4 ps of hold at FF, and with the ECO at +8.2 ps and +2.1 ps (``make signoff`` on a clean checkout of commit a89f1f2, record release-1.0).
+* The clock tree offsets between the levels and the ECO tile's register skew stand over the specification's 45 ps (pending list); setup and hold pass with them at every level and flat.
