@@ -34,6 +34,9 @@ top, IR drop under sign-off 1.6d (whole)   84619a5   final         --        -- 
 ECO tile, taps on frozen nets (flow)       84619a5   ECO route     -49.0     --         +9.1       --        0      --           pme_tile_eco-01-taps
 ECO tile, flags' clear registered (flow)   4c2cfcc   ECO route     +4.2      0          +9.3       --        0      --           pme_tile_eco-02-readback-clocks
 ECO tile (sign-off)                        4c2cfcc   ECO route     +12.9     0          +10.5      --        0      4,404 um2    pme_tile_eco-02-readback-clocks
+release: make signoff, top (sign-off)      a89f1f2   final         +6.4      0          +7.85      --        0      2,291 um2    release-1.0
+release: make signoff, ECO top (sign-off)  a89f1f2   final         +6.3      0          +2.7       --        0      2,234 um2    release-1.0
+release: flat, worse of frozen and ECO     a89f1f2   final         +8.2      0          +2.1       --        --     --           release-1.0
 =========================================  ========  ============  ========  =========  =========  ========  =====  ===========  ==================================
 
 The rows marked sign-off give sign-off's own figures from its extraction; the whole runs' figures stand in ``runs/signoff.csv``. The flat row is the project's flat timing on the three whole runs' netlists and extraction, in OpenSTA.
