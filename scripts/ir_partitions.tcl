@@ -1,7 +1,7 @@
 # static drop of the top on one rail, with each partition's current drawn along its supply straps
-# the sign-off analysis ties a hardened block's current to one node at the middle of each supply pin shape, which
-# puts a tile's whole 160 mA on the middle of its 355 um straps; here the current is spread over the straps at
-# the pitch of the partition's own M5 straps, as its cells draw it
+# the sign-off analysis ties the middles of a hardened block's supply pin pieces to one node, and so reads about their
+# mean; here each partition's current is drawn at load points along its straps that are not tied together, at the
+# pitch of the partition's own M5 straps, as its cells draw it, which gives the worst point of each strap
 set net_name $::env(IR_NET)
 set db_file [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : "build/signoff/pme_engine/layout/final.odb"}]
 set power_file [expr {[info exists ::env(IR_POWER)] ? $::env(IR_POWER) : "build/signoff/pme_engine/power/instances.tsv"}]
