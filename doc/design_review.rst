@@ -127,7 +127,7 @@ Second review
 Mutants that survive the benches
 --------------------------------
 
-Sign-off's mutant check leaves three mutants alive in the frozen design, and two in the ECO tile. Each is proved to change no output at its level's ports, by a miter of the original and the mutated RTL that ``make check-mutant-proofs`` builds from the patches in ``tests/cases/`` and decides by induction; the same proof finds the difference in a mutant that the benches catch (tile 0 and 13, collector 17), which shows that it can fail. No bench can catch an equivalent mutant, so none was written, and the design is unchanged.
+Sign-off's mutant check leaves three mutants alive in the frozen design, and two in the ECO tile. Each is proved to change no output at its level's ports, by a miter of the original and the mutated RTL that ``make check-mutant-proofs`` builds from the patches in ``tests/cases/`` and decides by induction; the same proof finds the difference in a mutant that the benches catch (tile 0 and 13, collector 17), which shows that it can fail. No bench can catch an equivalent mutant, so none was written, and the design is unchanged. A release run counts the engine's bench alone and leaves three more, the rows marked release. Each of them changes its partition's pins but no port of the engine, so the engine's bench cannot catch it, and the partition's own bench, which a release leaves out, catches it at the partition's pins.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,18 @@ Sign-off's mutant check leaves three mutants alive in the frozen design, and two
      - Tile 93's change, drawn again on the patched copy.
      - As for tile 93; the ECO's flags and record start take no part of the flush request.
      - ``make check-mutant-proofs`` (``mutant_tile_eco_97``, on the patched copy): equivalent
+   * - tile 8 (release)
+     - When literal 34 first hits on a beat's first valid byte and that byte is in lane 4 to 7, bit 2 of its reported lane is held at 0.
+     - The collector reads a lane only as the number of valid lanes below it, which is 0 for a beat's first valid byte whichever lane is reported, so the end offset is the same.
+     - ``pme_tile_unit_tb`` (every segment hit on a beat's first valid byte in every lane)
+   * - collector 21 (release)
+     - ``idle`` no longer waits for the input register and the hit queue.
+     - ``idle`` is then wrong only in the two cycles after a beat enters the collector, and the top still counts that beat as busy then, because it holds the pipeline busy for four cycles after a beat leaves stage 8. ``STATUS.stopped`` is therefore the same in every cycle.
+     - ``pme_collector_idle_tb`` (``idle`` in every cycle)
+   * - collector 104 (release)
+     - The event buffer's ``empty`` no longer waits for the word in the SRAM read stage.
+     - ``empty`` is then wrong only in the cycle in which the last word moves to an empty output register, between two cycles in which the buffer shows a word. The top sets ``stopped`` only after three idle cycles in a row, so it is the same in every cycle.
+     - ``pme_collector_idle_tb`` (``idle`` in every cycle)
 
 The ECO tile's draw (sign-off of the ECO tile, record pme_tile_eco-02) caught 29 of 30 mutants; its two survivors are the frozen tile's 12 and 93 again, and each proof ran on the patched copy, not on the frozen RTL.
 

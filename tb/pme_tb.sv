@@ -845,6 +845,7 @@ module pme_tb;
 
   task automatic test_control();
     byte unsigned bytes[$];
+    bit [31:0] status;
     workload_literals();
     void'(literals.add(2, 20, "0123456789"));
     sink_mode = SINK_READY;
@@ -938,6 +939,28 @@ module pme_tb;
     master.probe_lock_slots = 0;
     text.records(6, 60, 120, 40, 0);
     drain();
+
+    // stopped stays clear while a record's words wait behind the stalled sink, and is set once they have left
+    sink_mode = SINK_STALL;
+    repeat (24)
+      text.string_beat("ERRORxyz", 8'hFF, 0);
+    text.beat(0, 8'h00, 1);
+    wait_text_sent();
+    set_run(0);
+    for (int i = 0; i < 3; i++) begin
+      read_register(ADDR_STATUS, status);
+      if (m_tvalid !== 1'b1)
+        tb_log::fail("no word waits on m_axis behind the stalled sink");
+      else if (status[0])
+        tb_log::fail("STATUS reads stopped while the event buffer holds words");
+    end
+    sink_mode = SINK_READY;
+    drain();
+    read_register(ADDR_STATUS, status);
+    if (status[1:0] != 2'b01)
+      tb_log::fail($sformatf("STATUS %08h after the event buffer drained, expected stopped and not clearing", status));
+    set_run(1);
+    ring_idle();
 
     // stops right behind a lone beat with hits, with a RECORD and a CLASS write waiting for the drain
     sink_mode = SINK_READY;
