@@ -68,6 +68,9 @@ $load_master setFrozen
 set partition_loads {}
 set load_index 0
 set load_list [open $out/$net_name.loads.tsv w]
+# a partition's supply pin pieces are tied to one node of the instance, which would join its straps; the straps
+# become plain wires of the net instead, and the instance leaves the net
+set strap_wire [odb::dbSWire_create $net ROUTED]
 foreach inst [$block getInsts] {
   set level [[$inst getMaster] getName]
   if {![dict exists $partition_power $level]} continue
@@ -77,7 +80,8 @@ foreach inst [$block getInsts] {
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set orient [$inst getOrient]
-  set points {}
+  if {$orient ni {R0 MX MY R180}} { fail "[$inst getName] stands $orient" }
+  set straps {}
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
       if {[$box getTechLayer] ne $m6} continue
@@ -87,15 +91,38 @@ foreach inst [$block getInsts] {
       set y1 [$box yMax]
       if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
       if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
-      if {$orient ni {R0 MX MY R180}} { fail "[$inst getName] stands $orient" }
-      set y [expr {$origin_y + ($y0 + $y1) / 2 - $side / 2}]
-      set step [expr {round($load_pitch * $dbu)}]
-      for {set x [expr {$origin_x + $x0 + $step / 2}]} {$x + $side <= $origin_x + $x1} {incr x $step} {
-        lappend points [list $x $y]
+      dict lappend straps "$y0 $y1" [list $x0 $x1]
+    }
+  }
+  # pieces that touch or overlap make one strap
+  set spans {}
+  dict for {key pieces} $straps {
+    set merged {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+      lassign $piece x0 x1
+      if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+      } else {
+        lappend merged [list $x0 $x1]
       }
+    }
+    foreach span $merged {
+      lappend spans [concat $key $span]
+    }
+  }
+  set points {}
+  foreach span $spans {
+    lassign $span y0 y1 x0 x1
+    odb::dbSBox_create $strap_wire $m6 [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] \
+      [expr {$origin_x + $x1}] [expr {$origin_y + $y1}] STRIPE
+    set y [expr {$origin_y + ($y0 + $y1) / 2 - $side / 2}]
+    set step [expr {round($load_pitch * $dbu)}]
+    for {set x [expr {$origin_x + $x0 + $step / 2}]} {$x + $side <= $origin_x + $x1} {incr x $step} {
+      lappend points [list $x $y]
     }
   }
   if {[llength $points] == 0} { fail "[$inst getName] has no M6 $net_name straps" }
+  odb::dbITerm_disconnect $iterm
   set watts [expr {[dict get $partition_power $level] / [llength $points]}]
   foreach point $points {
     set load [odb::dbInst_create $block $load_master ir_load_[incr load_index]]
