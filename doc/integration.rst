@@ -142,7 +142,7 @@ The ECO tile keeps the frozen tile's budgets; its constraints add only the ancho
 Power
 -----
 
-M8 and M9 belong to the chip. The engine's grid draws a copy of the chip's mesh on them at the bump pitch, which lets its drop be judged from the bump sites, and its M9 straps are the supply pins. Partitions route on M1 to M6 and the top on M1 to M7. The chip routes nothing over the engine but the mesh.
+M8 and M9 belong to the chip. The engine's grid draws a copy of the chip's mesh on them at the bump pitch, which lets its drop be judged from the bump sites, and its M9 straps are the supply pins. Partitions route on M1 to M6 and the top on M1 to M7. The chip routes nothing over the engine but the mesh. A partition's LEF gives each of its M6 supply straps as pieces of at most 5.4 um that overlap by 0.6 um; the metal is one strap, and the pieces only mark where the partition takes its current.
 
 =================  ======================================================================  ===============================================
 item               value                                                                   source
@@ -157,6 +157,8 @@ macro power        210 mW (64 x 3 mW, 8 x 1.5 mW, 4 x 1.5 mW), estimate         
 =================  ======================================================================  ===============================================
 
 The engine's origin must sit on the chip's bump grid with these offsets to put both meshes on the same straps. Engines stacked in a column then stand a multiple of 50 um apart, and at 350 um 9.53 um remains between their dies. A chip with another pitch changes ``bump_pitch`` and ``bump_size`` in the top's settings and rebuilds the grid, and the feed points written by the grid stage replace those in the sign-off configuration. Because the drop is counted from the feed points, the bumps, the package and the mesh beyond the engine are the chip's to budget.
+
+The top's static drop reads 2.14% on VDD and 1.91% on VSS in the sign-off check against its 2.25% share (1.95% and 1.78% with the ECO), at the top's own cells beside the front end's class memories. That analysis ties the pieces of a partition's supply pins to one node, so it reads about their mean; with each partition's current drawn along its straps from points that are not tied together, the project's check reads the partitions' worst points at 4.9 to 7.6 mV (record pme_engine-09).
 
 Scan
 ----
@@ -199,9 +201,8 @@ Read-back of a flag goes through its own register, ``flag_rdata``, ORed into ``c
 Sign-off status
 ---------------
 
-The engine is not signed off. ``signoff/pending`` lists each check that still fails with its figure and cause, and the README states the status. These open items concern integration:
+Every level, frozen and ECO, gives SIGNOFF PASS with the release bars (record release-1.1). ``signoff/pending`` lists each of the project's own checks that still fails, with its figure and cause. These items concern integration:
 
-* The top's static drop reads 6.80% on VDD and 6.94% on VSS in the sign-off check against its 2.25% share. That analysis draws each partition's current at one node in the middle of each supply pin shape, which no mesh that M8 and M9 allow can feed within the limit (Kimberlite-PME specification, section Top grid). With each partition's current spread along its straps, the project's check reads 1.88% and 1.71% (record pme_engine-06). The figures take every feed point as an ideal supply, so they assume that the chip's mesh, bumps and package hold each of the engine's bumps at the nominal supply. Their own drop is outside the engine's 3% and is the chip's to budget.
 * The event outputs and ``s_axis_tready`` meet their budgets from the reference clock arrival. A chip that times the engine from its pin must allow the engine's insertion delay (section Clocks and resets) on the event outputs, which flat timing puts 610 ps past their budget from the pin at SS (586 ps with the ECO).
-* Flat timing across the levels passes in both modes at SS and FF, at +8.3 ps of setup at SS and +7.4 ps of hold at FF, and with the ECO at +8.2 ps and +2.1 ps (``make signoff`` on a clean checkout of commit a89f1f2, record release-1.0).
+* Flat timing across the levels passes in both modes at SS and FF, at +8.3 ps of setup at SS and +7.4 ps of hold at FF, and with the ECO at +8.2 ps and +2.1 ps (``make signoff`` on a clean checkout of commit cb5c511, record release-1.1, the same figures as release 1.0).
 * The clock tree offsets between the levels and the ECO tile's register skew stand over the specification's 45 ps (pending list); setup and hold pass with them at every level and flat.
