@@ -104,7 +104,7 @@ A station handles a frame as follows:
 
 A request for this engine is refused when any of these holds: the core is in reset or its reset handshake has not finished; the write queue to the core is full; it is a read and an earlier read of this engine has not been answered; or the station is locked. The station becomes locked when it refuses a request, and stays locked until a request with ``restart`` set arrives. That request is handled like any other, and if it is taken the lock ends. The ring master must therefore resend from the first refused frame, with ``restart`` set on it, and posted writes take effect in the order they were sent. ``restart`` on a frame that arrives while the station is not locked has no effect.
 
-Taken writes and reads enter a queue of 8 entries into the ``clk`` domain and are carried out in order. For each taken read the station sends exactly one response: ``kind`` 2 with the read's address and data, or, if the core is reset before the read completes, ``kind`` 2 with ``refused`` set and data 0. A response goes into the first slot that leaves the station empty, which is either an empty incoming slot or the slot of a frame that this engine takes. A response has hop 0.
+Taken writes and reads enter a queue of 8 entries into the ``clk`` domain and are carried out in order. For each taken read the station sends exactly one response: ``kind`` 2 with the read's address and data, or, if the core is reset before the read completes, ``kind`` 2 with ``refused`` set and data 0. A response goes into the first slot that leaves the station empty, which is either an empty incoming slot or the slot of a frame that this engine takes. A response has hop 0 and ``restart`` 0, and ``refused`` is set only in the refused response.
 
 The ring reset is common to the whole chain: the system resets every station together. From the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls until it rises, ``ring_out_valid`` is 0.
 
@@ -139,11 +139,11 @@ CLASS[b]     23:0    -      class of byte b for tile t in bits 6t+5 to 6t
 STAGE[t][w]  31:0    0      table bits for positions 32w to 32w+31 of the half being written
 TABLE[t]     5:0     -      table row (class) to write
 TABLE[t]     6       -      half: 0 for positions 0 to 255, 1 for 256 to 511
-SEGMENT      0       0      chain: the segment continues the literal of segment s-1 (ignored for s = 0)
+SEGMENT      0       0      chain: the segment continues the literal of segment s-1 (ignored for s = 0, where it is stored and read back)
 SEGMENT      1       0      end: a literal ends in this segment
 SEGMENT      4:2     0      end offset: position of the last byte within the segment
 ANCHOR       0       0      anchored: the chain of segment e matches only from a record's first valid byte (bits 31:1 read 0 and are ignored on write)
-RECORD       31:0    0      number of the current record; a write replaces it, a read returns it
+RECORD       31:0    0      number of the collector's current record; a write replaces it, a read returns it; a record end counts when its hit-vector words are formed, so while text flows a read can lag the records accepted, and it is exact once ``stopped`` is set
 ===========  ======  =====  ==================================================================
 
 In the frozen design, offsets 0x80 to 0xFF of each tile's window are all reserved, and ``ANCHOR`` exists only with the ECO. The clear zeroes the ``ANCHOR`` flags with the segments.

@@ -39,7 +39,7 @@ The state vector D holds one flag per position. For a beat, D_0 is the state bef
     D_{k+1}[p] = M_k[p] & (S[p] | L[p] & D_k[p-1])     lane k valid
     D_{k+1}[p] = D_k[p]                                 lane k null (keep bit clear)
 
-The chain bit of segment 0 reads as 0. A literal can start at any byte that matches its first position, which makes matching unanchored. Within a beat the recursion runs eight lanes deep, and a segment's state logic reads the state of the segment before it.
+The recursion takes the chain bit of segment 0 as 0. A literal can start at any byte that matches its first position, which makes matching unanchored. Within a beat the recursion runs eight lanes deep, and a segment's state logic reads the state of the segment before it.
 
 A literal hits in a beat when D_{k+1} is set at its end position for some valid lane k. Only the lowest such lane is reported, and it gives the literal's one event for the beat. The literal's bit in the record's hit vector is set as well. A null lane passes the state through and a cycle without a beat holds it, which skips null bytes anywhere in a record. The state is cleared after a beat with ``tlast``, on ``cfg_flush`` (see Control) and in reset. No match spans two records.
 
@@ -117,7 +117,7 @@ Control
 
 The ring station is top-level logic on ``ring_clk``. It takes, refuses or passes frames as Kimberlite-PME interface, section Configuration ring, describes, and it locks after a refusal until a request with ``restart`` arrives. Taken requests enter a queue of 8 entries into the ``clk`` domain. The queue is an asynchronous FIFO with Gray-coded pointers, each through a two-flop synchroniser. The response to the one outstanding read returns through a request and acknowledge toggle pair, also synchronised.
 
-The control logic in the ``clk`` domain pops the queue, decodes the address and carries the request out on the ``cfg_`` bus to the front end, the tiles and the collector. A request is one cycle of ``cfg_valid`` to one partition, with ``cfg_addr`` as the offset in that partition's window. Read data comes back on ``cfg_rdata`` in the cycle after the request, which gives reads a fixed latency.
+The control logic in the ``clk`` domain pops the queue, decodes the address and carries the request out on the ``cfg_`` bus to the front end, the tiles and the collector. A request is one cycle of ``cfg_valid`` to one partition, with ``cfg_addr`` as the offset in that partition's window. Read data comes back on ``cfg_rdata`` in the second cycle after the request, which gives reads a fixed latency.
 
 ==============  ========================  =======================================
 window          word addresses            owner
@@ -257,7 +257,7 @@ collector   ``pme_collector``  ``u_collector``                   hardened partit
 
 The top's ports are those of Kimberlite-PME interface. The partitions see ``clk`` alone, and each partition port is launched or captured by a register on ``clk``.
 
-``pme_tile`` has the parameter ``POSITIONS`` (512, accepted from 256 to 512 in steps of 16).
+``pme_tile`` has the parameter ``POSITIONS`` (512, accepted from 256 to 512 in steps of 16). With fewer positions, segments from POSITIONS/8 up, and with the ECO their ``ANCHOR`` flags, are absent: they read 0 and ignore writes, and table bits for positions from POSITIONS up have no effect (a ``TABLE`` write to half 1 does nothing at 256).
 
 ================  =========  =====  ==========================================================
 port              direction  width  meaning
@@ -275,7 +275,7 @@ port              direction  width  meaning
 ``cfg_wdata``     in         32     write data
 ``cfg_flush``     in         1      one-cycle pulse, clears the state vector and hit-lane registers
 ``cfg_clear``     in         1      one-cycle pulse, starts the clear of tables, staging and segment registers
-``cfg_rdata``     out        32     registered read data, valid the cycle after a read
+``cfg_rdata``     out        32     registered read data, valid in the second cycle after a read, 0 otherwise
 ``cfg_busy``      out        1      high while the clear runs
 ``hit_found``     out        64     stage 7, segment s in bit s, zero for a bubble
 ``hit_lane``      out        192    stage 7, lane of segment s in bits 3s+2 to 3s
@@ -283,6 +283,8 @@ port              direction  width  meaning
 ``scan_in``       in         4      scan chain inputs
 ``scan_out``      out        4      scan chain outputs
 ================  =========  =====  ==========================================================
+
+A write, ``cfg_flush`` or ``cfg_clear`` may come only while no beat is in stages 3 to 7, which the top ensures by writing only while stopped. Reads may come at any time.
 
 ``pme_collector``:
 
@@ -303,7 +305,7 @@ port               direction  width  meaning
 ``cfg_addr``       in         8      offset in the window at 0x2000 (``RECORD`` at 0x00)
 ``cfg_wdata``      in         32     write data
 ``cfg_flush``      in         1      one-cycle pulse, clears the current record's hit vector
-``cfg_rdata``      out        32     registered read data, valid the cycle after a read
+``cfg_rdata``      out        32     registered read data, valid in the second cycle after a read, 0 otherwise
 ``idle``           out        1      registered; input register, queue, formation, buffer and output register empty
 ``m_axis_tdata``   out        64     event or hit-vector word
 ``m_axis_tuser``   out        1      0 for an event, 1 for a hit-vector word
