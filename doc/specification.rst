@@ -582,7 +582,7 @@ run                        covers
 ``+test=long``             a full tile of 64 eight-byte literals, one 512-byte literal, a 20-byte literal over three segments, a 256-hit beat with the sink stalled
 ``+test=burst``            eight adjacent beats of 16 hits, then 152 quiet beats, and a phase at 0.75 words a beat, each at least 8.8 GB/s
 ``+test=core_reset``       ``rst_n`` pulses of 1, 5 and 20 cycles in mid-traffic, a read lost to a core reset, a frame and a beat in the first cycle after the reset
-``+test=ring_reset``       ``ring_rst_n`` alone while text flows, the first frame after it, a clear and reload after it
+``+test=ring_reset``       ``ring_rst_n`` alone while text flows, resets of 1, 3 and 24 cycles rising at three phases of ``ring_clk`` with a request or a passing frame in the first slot after each, a clear and reload after it
 ``+test=control``          stop then table writes, a write with ``run`` set, a reload mid-record, refusals and ``restart``, the clear
 ``+test=counters``         a record-number wrap from a loaded start value
 ``+test=random``           two seeds: random literals of 1 to 40 bytes in all four tiles chaining across every segment boundary, every literal ending in every lane and across beat cuts, every table row set and cleared, then reloaded

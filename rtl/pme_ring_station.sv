@@ -40,8 +40,8 @@ module pme_ring_station (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // input slot
-  // the slot registers leave reset with the first synchroniser stage, so a frame in the first cycle after
-  // ring_rst_n rises is passed or refused and never dropped
+  // the slot registers have no reset, so a frame in the first cycle after ring_rst_n rises is sampled, and the
+  // output slot below passes or refuses it
   logic in_valid;
   logic [55:0] in_frame;
 
@@ -133,14 +133,13 @@ module pme_ring_station (
   end
 
   // output slot
+  // the slot's valid is masked by the synchronised reset after the register rather than cleared before it: the reset
+  // leaves the synchroniser's last stage at the second edge after ring_rst_n rises, the edge that moves a frame sampled
+  // at the first one into this slot, so that frame comes out (refused, if it is for this engine) and is not lost
   logic out_valid;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= (in_valid && !take) || send_response;
-    end
+    out_valid <= (in_valid && !take) || send_response;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -155,6 +154,6 @@ module pme_ring_station (
     end
   end
 
-  assign ring_out_valid = out_valid;
+  assign ring_out_valid = out_valid && !ring_reset;
 
 endmodule

@@ -131,7 +131,7 @@ module pme_tb;
   end
 
   always @(negedge ring_clk) begin
-    ring_in_valid <= master.drive_valid;
+    ring_in_valid <= master.drive_valid || master.drive_noise;
     ring_in_data <= master.drive_valid ? master.drive_frame : {tb_random::next(), tb_random::next()};
   end
 
@@ -258,8 +258,9 @@ module pme_tb;
 
   int ring_low_count = 0;
 
+  // the count is that of the edge before, so the edge after ring_rst_n rises checks the output across the rise
   always @(posedge ring_clk) begin
-    if (!ring_rst_n && ring_low_count >= 2 && ring_out_valid !== 1'b0)
+    if (ring_low_count >= 2 && ring_out_valid !== 1'b0)
       tb_log::fail("ring_out_valid not low during the ring reset");
     ring_low_count <= ring_rst_n ? 0 : ring_low_count + 1;
     master.step(ring_out_valid === 1'b1, ring_out_data, !rst_n, !ring_rst_n, checking, $realtime);
@@ -796,8 +797,66 @@ module pme_tb;
     stop_engine();
   endtask
 
+  // a ring reset over `edges` ring_clk edges that rises `phase_ns` after the last of them, with a frame in the slot
+  // that the next edge samples: kind 0 a write to this engine, 1 a read of it, 2 a read for the engine two further
+  // down, 3 a write for the next one
+  task automatic opening_slot(int edges, real phase_ns, int kind, bit [31:0] value);
+    bit [15:0] address;
+    int refusals;
+    address = ADDR_TILE + 16'h0003;
+    ring_idle();
+    refusals = master.refusals;
+    @(posedge ring_clk);
+    #(phase_ns - 0.06);
+    ring_rst_n = 0;
+    $display("ring reset over %0d edges, rising %0.2f ns after the last, first frame of kind %0d", edges, phase_ns, kind);
+
+    // queued after the fall, so the master holds them until the last edge of the reset
+    master.release_edge = edges;
+    case (kind)
+      0: master.write(address, value);
+      1: master.read(address);
+      2: master.pass_queue.push_back(make_frame(4'd2, 1, 0, 0, address, 32'h0));
+      default: master.pass_queue.push_back(make_frame(4'd1, 0, 0, 0, address, value));
+    endcase
+    repeat (edges) @(posedge ring_clk);
+    #(phase_ns);
+    ring_rst_n = 1;
+    queue_base = master.frames_taken;
+
+    if (kind < 2) begin
+      // the probe arrives long after the handshake, so only the lock from the first refusal can refuse it
+      master.quiet = 12;
+      master.probe_lock_slots = 1;
+      master.write(address + 16'h1, ~value);
+      literals.held_stage[0][4] = ~value;
+      if (kind == 0)
+        literals.held_stage[0][3] = value;
+      master.read(address);
+      master.read(address + 16'h1);
+      ring_idle();
+      master.probe_lock_slots = 0;
+      if (master.refusals - refusals < 2)
+        tb_log::fail($sformatf("%0d refusals after a request in the first slot after the ring reset, expected the request's and the probe's",
+                               master.refusals - refusals));
+    end else begin
+      // requests in the slots right behind, refused until the handshake ends and then taken once
+      for (int w = 0; w < 8; w++) begin
+        literals.held_stage[0][w] = value ^ 32'(w);
+        master.write(ADDR_TILE + 16'(w), literals.held_stage[0][w]);
+      end
+      for (int w = 0; w < 8; w++)
+        master.read(ADDR_TILE + 16'(w));
+      ring_idle();
+    end
+  endtask
+
   task automatic test_ring_reset();
     bit [31:0] data;
+    int widths[3] = '{1, 3, 24};
+    // the middle phase stays clear of the falling edge, where the slots are driven, because Verilator 5.046 can miss
+    // a ring_clk edge in the step in which another process wakes from a delay
+    real phases[3] = '{0.12, 2.37, 4.88};
     workload_literals();
     sink_mode = SINK_RANDOM;
     sink_ready_percent = 70;
@@ -834,8 +893,14 @@ module pme_tb;
     end
     drain();
 
-    // a clear and reload with the queue filling from the pointers that the ring reset left
+    // every kind of first frame after resets of each width, rising at each phase of ring_clk
     stop_engine();
+    for (int w = 0; w < 3; w++)
+      for (int p = 0; p < 3; p++)
+        for (int kind = 0; kind < 4; kind++)
+          opening_slot(widths[w], phases[p], kind, 32'h5550 | 32'(12 * w + 4 * p + kind) << 16);
+
+    // a clear and reload with the queue filling from the pointers that the ring reset left
     clear_at_queue_wrap();
     text.records(10, 40, 200, 30, 10);
     drain();

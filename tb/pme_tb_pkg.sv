@@ -262,6 +262,8 @@ package pme_tb_pkg;
     int quiet;
     int lenient;
     bit in_reset;
+    int reset_edges;
+    int release_edge;
     int refusals;
     int frames_taken;
     int responses_seen;
@@ -275,11 +277,13 @@ package pme_tb_pkg;
     int history_tag[2];
     bit history_pass[2];
     bit history_core_reset[2];
+    bit history_opening[2];
 
     bit drive_valid;
     bit [55:0] drive_frame;
     int drive_tag;
     bit drive_pass;
+    bit drive_noise;
 
     function new(scoreboard board_handle);
       board = board_handle;
@@ -297,6 +301,8 @@ package pme_tb_pkg;
       quiet = 0;
       lenient = 0;
       in_reset = 0;
+      reset_edges = 0;
+      release_edge = 0;
       refusals = 0;
       frames_taken = 0;
       responses_seen = 0;
@@ -306,6 +312,7 @@ package pme_tb_pkg;
       drive_frame = 0;
       drive_tag = -1;
       drive_pass = 0;
+      drive_noise = 0;
       for (int i = 0; i < 2; i++) begin
         history_valid[i] = 0;
         history_frame[i] = 0;
@@ -313,6 +320,7 @@ package pme_tb_pkg;
         history_tag[i] = -1;
         history_pass[i] = 0;
         history_core_reset[i] = 0;
+        history_opening[i] = 0;
       end
     endfunction
 
@@ -383,7 +391,15 @@ package pme_tb_pkg;
         return;
       end
       if (history_valid[0]) begin
-        if (out_valid && out_frame == (frame | (56'd1 << 49))) begin
+        // the first slot after a ring reset meets the reset handshake, so its request must be refused; the run goes on
+        // as if it had been
+        if (history_opening[0] && !(out_valid && out_frame == (frame | (56'd1 << 49)))) begin
+          tb_log::fail($sformatf("request %014h from the first slot after the ring reset not refused, ring_out %0d %014h",
+                                 frame, out_valid, out_frame));
+          if (out_valid)
+            take_response(out_frame);
+        end
+        if (history_opening[0] || (out_valid && out_frame == (frame | (56'd1 << 49)))) begin
           refusals++;
           if (!locked) begin
             locked = 1;
@@ -427,10 +443,13 @@ package pme_tb_pkg;
       read_busy = 0;
       probe_left = 0;
       lenient = 3;
+      reset_edges = 0;
     endfunction
 
     // one ring edge: out_* are the values before the edge, the result is the next slot
     function void step(bit out_valid, bit [55:0] out_frame, bit core_in_reset, bit ring_in_reset, bit checking, realtime now);
+      bit opening;
+      opening = in_reset && !ring_in_reset;
       if (ring_in_reset && !in_reset)
         ring_reset();
       in_reset = ring_in_reset;
@@ -443,21 +462,28 @@ package pme_tb_pkg;
       history_tag[0] = history_tag[1];
       history_pass[0] = history_pass[1];
       history_core_reset[0] = history_core_reset[1];
+      history_opening[0] = history_opening[1];
       history_valid[1] = drive_valid;
       history_frame[1] = drive_frame;
       history_time[1] = now;
       history_tag[1] = drive_tag;
       history_pass[1] = drive_pass;
       history_core_reset[1] = core_in_reset;
+      history_opening[1] = opening;
 
       if (ring_in_reset) begin
         drive_valid = 0;
         drive_pass = 0;
         drive_tag = -1;
-        // an upstream station leaves reset with the same synchroniser, one edge later
-        quiet = 1;
-        return;
+        // the test raises ring_rst_n before the edge after release_edge, so that edge samples the slot filled here,
+        // and the slots before it carry random frames that the station must drop
+        reset_edges++;
+        drive_noise = reset_edges < release_edge;
+        if (reset_edges != release_edge)
+          return;
+        release_edge = 0;
       end
+      drive_noise = 0;
 
       if (rewind_pending && in_flight() == 0 && probe_left == 0) begin
         rewind_pending = 0;

@@ -126,16 +126,16 @@ module pme_engine_unit_tb;
     end
   end
 
-  // ring output quiet from the second ring_clk edge after ring_rst_n falls
+  // ring output quiet from the second ring_clk edge after ring_rst_n falls until it rises
+  // the output is read before the edge updates it, so the edge after the rise checks the cycle across the rise
   int ring_reset_edges;
 
   always @(posedge ring_clk) begin
-    ring_reset_edges <= ring_rst_n ? 0 : ring_reset_edges + 1;
-    #1;
-    if ($time > 20000 && !ring_rst_n && ring_reset_edges >= 2 && ring_out_valid !== 1'b0) begin
+    if ($time > 20000 && ring_reset_edges >= 2 && ring_out_valid !== 1'b0) begin
       $error("ring_out_valid high during ring reset at %0t", $time);
       errors++;
     end
+    ring_reset_edges <= ring_rst_n ? 0 : ring_reset_edges + 1;
   end
 
   // ring master: slots are driven after the falling edge and results come back two edges later
@@ -479,7 +479,7 @@ module pme_engine_unit_tb;
       end
     end
     release_sink();
-    drive_slot(1'b1, make_frame(4'd0, KIND_WRITE, 1'b0, 1'b0, tile_address(1, 0), 32'hDEAD), id);
+    drive_slot(1'b1, make_frame(4'd0, KIND_WRITE, 1'b0, 1'b0, tile_address(1, 0), 32'h1), id);
     idle_slots(1);
     wait_result(id, result);
     if (result != RESULT_REFUSED) begin
@@ -574,24 +574,23 @@ module pme_engine_unit_tb;
       frames.push_back(make_frame(4'd0, KIND_WRITE, 1'b0, 1'b0, STATUS, 32'h0));
     end
     frames.push_back(make_frame(4'd0, KIND_WRITE, 1'b0, 1'b0, RECORD, 32'h0));
-    fork
-      begin
-        repeat (2) begin
-          drive_slot(1'b1, frames[0], id);
-          void'(frames.pop_front());
-        end
-        idle_slots(6);
-      end
-      begin
-        repeat (2) @(posedge ring_clk);
-        #100;
-        ring_rst_n = 1'b0;
-        repeat (3) @(posedge ring_clk);
-        #100;
-        ring_rst_n = 1'b1;
-      end
-    join
-    // first cycle after the reset
+    repeat (2) begin
+      drive_slot(1'b1, frames[0], id);
+      void'(frames.pop_front());
+    end
+    @(posedge ring_clk);
+    #100;
+    ring_rst_n = 1'b0;
+
+    // frames for the next engine in the slots of the reset, which the station drops
+    repeat (3) begin
+      drive_slot(1'b1, make_frame(4'd1, KIND_WRITE, 1'b0, 1'b0, 16'h0, 32'h1), id);
+    end
+    @(posedge ring_clk);
+    #100;
+    ring_rst_n = 1'b1;
+
+    // the slot that the first edge after the reset samples
     drive_slot(1'b1, make_frame(4'd1, KIND_WRITE, 1'b0, 1'b0, 16'h0, 32'h0), id);
     burst(frames, 1);
     wait (text_queue.size() == 0);
