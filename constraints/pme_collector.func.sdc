@@ -58,9 +58,9 @@ set_output_delay {*}$outside -max 500 [get_ports {m_axis_tdata[*] m_axis_tuser m
 set_output_delay {*}$outside -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
 
 # scan
-# functional operation holds scan_en at 0, which the interface requires; shift mode holds it at 1 in its own constraints
+# functional operation holds scan_en at 0, which the interface requires, so it has no budget here; the shift mode times it
 set_case_analysis 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

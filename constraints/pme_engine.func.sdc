@@ -56,9 +56,9 @@ set_output_delay {*}$ring -max 2250 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # scan
-# functional operation holds scan_en at 0, which the interface requires; shift mode holds it at 1 in its own constraints
+# functional operation holds scan_en at 0, which the interface requires, so it has no budget here; the shift mode times it
 set_case_analysis 0 [get_ports scan_en]
-set core_scan_in [get_ports scan_en]
+set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_scan_in [get_ports scan_in\[$chain\]]

@@ -6,9 +6,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# scan shift holds scan_en high, which selects scan data at every flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -36,7 +33,9 @@ if {[info exists ::flat_reference]} {
 }
 
 # ports on the core clock
-set core_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
+# scan_en is left free in this mode, so that its paths to every scan flop's select and every clock gate's test enable
+# are timed against the tester's budget, and the functional paths are timed at the tester's period with it
+set core_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready scan_en}]
 set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
 for {set chain 0} {$chain < 20} {incr chain} {
   lappend core_inputs [get_ports scan_in\[$chain\]]
@@ -57,6 +56,13 @@ set_input_delay {*}$ring -max 4000 [get_ports {scan_in[20]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$ring -max 4000 [get_ports {scan_out[20]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[20]}]
+# scan_en also selects the ring_clk flops of chain 20, so it counts from both clocks; its paths from the core clock's
+# delay to the ring_clk flops, and from the ring clock's to the core clock's registers, are not crossings, since the
+# tester drives it with the clocks from one source, and each register's select is timed from its own clock's delay
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # reset pins
 # rst_n and ring_rst_n are asynchronous and each enters its own reset synchroniser, so they get a bound of one core period and no hold check

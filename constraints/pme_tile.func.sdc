@@ -56,10 +56,10 @@ set_output_delay {*}$outside -max 500 [get_ports {hit_found[*] hit_lane[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {hit_found[*] hit_lane[*]}]
 
 # scan
-# functional operation holds scan_en at 0, which the interface requires; shift mode holds it at 1 in its own constraints
+# functional operation holds scan_en at 0, which the interface requires, so it has no budget here; the shift mode times it
 set_case_analysis 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -3,9 +3,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan shift holds scan_en high, which selects scan data at every flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -26,7 +23,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port
-# the tester allows 4 ns outside the engine and the top's own wiring takes up to 0.5 ns more
+# the tester allows 4 ns outside the engine and the top's own wiring takes up to 0.5 ns more; scan_en is among the
+# inputs and is left free in this mode, so that its paths to every scan flop's select and every clock gate's test
+# enable are timed, and the functional paths are timed at the tester's period with it
 set_input_delay {*}$outside -max 4500 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 4500 [all_outputs]

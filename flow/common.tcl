@@ -97,16 +97,59 @@ if {![info exists skip_platform_read]} {
 }
 
 # electrical repair with the scan enable free
-# both modes hold scan_en constant, and repair leaves a constant net alone, so the enable's tree would get no
-# buffering; the constant is lifted while repair runs. The margin covers the step from estimated to extracted wires,
-# which left the enable's tree up to 2.3 ps over the slew limit after routing
+# the functional constraints hold scan_en constant, and repair leaves a constant net alone, so the enable's tree would
+# get no buffering; the constant is lifted while repair runs, with the scan inputs' functional budget on the enable for
+# the buffering to time against. The margin covers the step from estimated to extracted wires, which left the
+# enable's tree up to 2.3 ps over the slew limit after routing
 proc repair_design_scan_free {} {
   set enable [get_ports -quiet scan_en]
   if {[llength $enable]} {
     unset_case_analysis $enable
+    set reference [at_mean_arrival clk]
+    set_input_delay {*}$reference -max 450 $enable
+    set_input_delay {*}$reference -min 0 $enable
   }
   repair_design -slew_margin 5
   if {[llength $enable]} {
     set_case_analysis 0 $enable
   }
+}
+
+# hold of the scan enable
+# the shift mode times scan_en from the mean register arrival with no minimum delay outside, and the functional
+# constraints that repair reads hold it constant, so its hold is repaired here with it free and that budget set on
+# each clock that it selects registers of; its setup is left to the shift mode's period
+proc repair_scan_enable_hold {margin} {
+  set enable [get_ports -quiet scan_en]
+  if {![llength $enable]} {
+    return
+  }
+  unset_case_analysis $enable
+  set add {}
+  foreach clock [all_clocks] {
+    set_input_delay {*}[at_mean_arrival [get_name $clock]] -min 0 {*}$add $enable
+    set add -add_delay
+  }
+  set_false_path -setup -from $enable
+
+  # the tree is built for slew, so registers beside its root see the port almost at once; buffers between the port
+  # and the tree first delay every branch alike, where repair at each select took hundreds of buffers
+  # repair runs only for a miss that is left, because with every path met it pads the narrow margins of all paths
+  set chain 0
+  set met 0
+  while {!$met} {
+    set path [lindex [find_timing_paths -from $enable -path_delay min -group_path_count 1] 0]
+    set met [expr {$path eq "" || [sta::time_sta_ui [$path slack]] >= $margin}]
+    if {$met || $chain == 10} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $enable] \
+      -buffer_name scan_enable_delay -net_name scan_enable_delay
+    incr chain
+  }
+  puts "scan enable: $chain buffers at the root"
+  if {!$met} {
+    repair_timing -hold -hold_margin $margin
+  }
+  set_case_analysis 0 $enable
 }

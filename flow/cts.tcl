@@ -134,6 +134,7 @@ repair_timing -setup -repair_tns 100
 source flow/flop_vt.tcl
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
+repair_scan_enable_hold $hold_margin
 puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
 detailed_placement
 check_placement

@@ -68,5 +68,8 @@ if {![info exists ::env(CORNER)]} {
   if {[info exists ::env(ECO_SDC)]} {
     read_sdc $::env(ECO_SDC)
   }
+  # one view serves both modes, so scan_en is left free in it: its setup and hold arcs then time the enable from the
+  # level above in the shift mode, and that level's case analysis disables them in the functional mode
+  unset_case_analysis [get_ports scan_en]
   write_timing_model -library_name ${level}_$corner $build_dir/views/${level}_$corner.lib
 }

@@ -308,21 +308,6 @@ if {$variant eq "eco" && $top eq "pme_tile" && $mode eq "func"} {
 }
 set_propagated_clock [all_clocks]
 
-# scan enable free in the shift mode
-# the kit's clock gate gives GCLK a falling arc conditioned on its test enable, and with scan_en held at 1 the timer
-# then drops the unconditioned rising arc, so no rising edge would reach a gated register; the gates are open in
-# shift either way, so the enable is freed for the clock arrivals
-if {$mode eq "shift"} {
-  set lost 0
-  foreach pin [all_registers -clock_pins] {
-    if {[arrival $pin] eq ""} {
-      incr lost
-    }
-  }
-  puts "note: $lost register clock pins have no rising clock arrival with scan_en at 1, so scan_en is freed"
-  unset_case_analysis [get_ports scan_en]
-}
-
 set found [sinks]
 if {[dict exists $found unclocked]} {
   puts "registers with no single clock: [llength [dict get $found unclocked]], first [lindex [dict get $found unclocked] 0]"

@@ -191,24 +191,6 @@ if {$source eq "signoff"} {
 read_sdc constraints/pme_engine.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which would leave every gated
-# register of shift mode untimed; the constant is therefore moved from scan_en to the scan flops' select pins, and
-# the gates' test enables are left free
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set select_pins [get_pins -hierarchical -filter "lib_pin_name == SE"]
-  set flop_selects {}
-  foreach pin $select_pins {
-    if {[string match SDF* [get_property [$pin instance] ref_name]]} { lappend flop_selects $pin }
-  }
-  if {![llength $flop_selects]} {
-    puts "flat $mode $corner FAIL: no scan flop select pins"
-    exit 1
-  }
-  set_case_analysis 1 $flop_selects
-  puts "shift: scan_en held at 1 on [llength $flop_selects] scan flop select pins, clock gates' test enables free"
-}
-
 # the tiles' own exception, repeated for each copy (the tile's constraints give its reason: the staging register
 # never changes in a cycle that writes a table, which the bench asserts)
 foreach {instance level} $partitions {
@@ -302,6 +284,19 @@ report_tns -min -digits $digits
 
 # the event outputs and s_axis_tready timed from the clk pin, as a chip that times the engine from its pin would;
 # this figure is reported apart and does not enter the verdict, since the budgets count from the reference pin
+# scan enable, free in the shift mode: its worst paths to the scan selects and clock gates' test enables
+set scan_enable none
+if {$mode eq "shift"} {
+  set late [lindex [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1] 0]
+  set early [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] 0]
+  if {$late eq "" || $early eq ""} {
+    puts "flat $mode $corner FAIL: no timed path from scan_en"
+    exit 1
+  }
+  set scan_enable [format %.1f/%.1f [get_property $late slack] [get_property $early slack]]
+  report_checks -from [get_ports scan_en] -path_delay min_max -digits $digits > $out/$mode-$corner-scan-enable.rpt
+}
+
 set pin_outputs none
 if {$mode eq "func"} {
   set_output_delay -clock clk -max 450 -add_delay [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
@@ -323,4 +318,4 @@ if {$setup_wns < 0 || $hold_wns < 0} {
 }
 set adv_text [expr {[llength $adv_setup] ? [format %.1f [tcl::mathfunc::min {*}$adv_setup]] : "none"}]
 puts "flat $mode $corner setup_wns [ps $setup_wns] setup_tns [ps $setup_tns] hold_wns [ps $hold_wns] hold_tns [ps $hold_tns]\
- adv_setup $adv_text outputs_from_pin $pin_outputs setup_misses $setup_port/$setup_internal hold_misses $hold_port/$hold_internal (port/internal) $verdict"
+ adv_setup $adv_text outputs_from_pin $pin_outputs scan_en $scan_enable setup_misses $setup_port/$setup_internal hold_misses $hold_port/$hold_internal (port/internal) $verdict"

@@ -50,6 +50,12 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through its own reset synchroniser"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins, each through its own reset synchroniser, in the shift mode"
+
 # clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
