@@ -1,11 +1,9 @@
 # event ready into the collector
-# the collector's ready pin asks for about 140 ps of hold at FF and 55 ps of setup at SS, which leaves the top's part
-# of the path a window of about 15 ps between hold at FF and setup at SS. Repair on the global routes leaves the
-# path alone, so one buffer goes in front of the collector's pin and the port's own buffer takes the RVT flavour.
-# On sign-off's extraction of the routed top, an RVT BUFx2 there gave -0.1 ps of setup and +10.6 ps of hold, and
-# an LVT BUFx3 gives +11.3 ps and +7.0 ps, the best balance of the flavours and sizes tried
+# the collector's ready pin asks for about 140 ps of hold at FF and 45 ps of setup at SS, which leaves the top's part
+# of the path a window of a few ps between hold at FF and setup at SS. Repair on the global routes leaves the path
+# alone, so buffers go in front of the collector's pin and the port's own buffer takes the RVT flavour.
 # the tree stage's hold repair can put buffers between the port's buffer and the pin, which close the window from
-# the setup side; they are taken out, since the two buffers below set the window
+# the setup side; they are taken out, since the buffers below set the window
 set ready_net [[[ord::get_db_block] findITerm u_collector/m_axis_tready] getNet]
 set ready_chain {}
 while {[string match hold* [[[$ready_net getFirstOutput] getInst] getName]]} {
@@ -17,25 +15,34 @@ if {[llength $ready_chain]} {
   puts "ready path: hold buffers taken out: $ready_chain"
   remove_buffers {*}$ready_chain
 }
-# A rebuilt top whose tree lands otherwise can name both cells: the top with the anchored-literal ECO tile read +31.0 ps
-# of setup and -7.7 ps of hold with the port's BUFx2 that repair had chosen, so its make rule names the frozen top's
-# BUFx4 for the port and an RVT BUFx2 in front of the pin (READY_PORT_BUFFER, READY_BUFFER)
-set ready_cell BUFx3_ASAP7_75t_L
-if {[info exists ::env(READY_BUFFER)]} {
-  set ready_cell $::env(READY_BUFFER)
+# the window moves with the top's tree and the collector's view, so the cells are chosen from the extracted path of
+# each build: the frozen top, on the collector whose enable tree has its root delay, read +34.2 ps of setup and
+# -5.2 ps of hold with one LVT BUFx3, so it takes two; the top with the anchored-literal ECO tile, whose registers
+# run later, read -8.0 ps and +6.2 ps with an RVT BUFx2 behind a BUFx4 port buffer, so its make rule names the LVT
+# BUFx3 (READY_PORT_BUFFER, READY_BUFFERS)
+set ready_cells {BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+if {[info exists ::env(READY_BUFFERS)]} {
+  set ready_cells $::env(READY_BUFFERS)
 }
-insert_buffer -buffer_cell $ready_cell -load_pins [get_pins u_collector/m_axis_tready] \
-  -buffer_name ready_hold -net_name ready_hold
+foreach ready_cell $ready_cells {
+  insert_buffer -buffer_cell $ready_cell -load_pins [get_pins u_collector/m_axis_tready] \
+    -buffer_name ready_hold -net_name ready_hold
+}
 set ready_pin [[ord::get_db_block] findITerm u_collector/m_axis_tready]
-set ready_buffer [[[$ready_pin getNet] getFirstOutput] getInst]
-set port_buffer [[[[$ready_buffer findITerm A] getNet] getFirstOutput] getInst]
+set ready_buffers {}
+set driver [[[$ready_pin getNet] getFirstOutput] getInst]
+while {[string match ready_hold* [$driver getName]]} {
+  lappend ready_buffers [$driver getName]
+  set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+}
+set port_buffer $driver
 set port_master [[$port_buffer getMaster] getName]
 if {[info exists ::env(READY_PORT_BUFFER)]} {
   $port_buffer swapMaster [[ord::get_db] findMaster $::env(READY_PORT_BUFFER)]
 } elseif {[regsub {_ASAP7_75t_L$} $port_master {_ASAP7_75t_R} slower_master]} {
   $port_buffer swapMaster [[ord::get_db] findMaster $slower_master]
 }
-puts "ready path: [$port_buffer getName] [[$port_buffer getMaster] getName], [$ready_buffer getName]"
+puts "ready path: [$port_buffer getName] [[$port_buffer getMaster] getName], $ready_buffers"
 
 # scan inputs into the partitions
 # flat timing clocks a tile's first scan flops up to about 145 ps after the top's reference register, some ps later
