@@ -28,6 +28,9 @@ set outside [at_mean_arrival clk]
 # enable are timed, and the functional paths are timed at the tester's period with it
 set_input_delay {*}$outside -max 4500 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+# the top reaches every partition's scan_en pin through the buffers at the root of its own enable tree, so at least
+# 80 ps of the enable's earliest change stays outside; the top's timing of this pin's view and flat timing check it
+set_input_delay {*}$outside -min 80 [get_ports scan_en]
 set_output_delay {*}$outside -max 4500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -116,18 +116,23 @@ proc repair_design_scan_free {} {
 }
 
 # hold of the scan enable
-# the shift mode times scan_en from the mean register arrival with no minimum delay outside, and the functional
-# constraints that repair reads hold it constant, so its hold is repaired here with it free and that budget set on
-# each clock that it selects registers of; its setup is left to the shift mode's period
+# the shift mode times scan_en from the mean register arrival with the level's minimum delay outside (0 at the top,
+# scan_enable_min_delay in a partition's settings), and the functional constraints that repair reads hold it
+# constant, so its hold is repaired here with it free and that budget set on each clock that it selects registers
+# of; its setup is left to the shift mode's period
 proc repair_scan_enable_hold {margin} {
   set enable [get_ports -quiet scan_en]
   if {![llength $enable]} {
     return
   }
+  set minimum 0
+  if {[info exists ::scan_enable_min_delay]} {
+    set minimum $::scan_enable_min_delay
+  }
   unset_case_analysis $enable
   set add {}
   foreach clock [all_clocks] {
-    set_input_delay {*}[at_mean_arrival [get_name $clock]] -min 0 {*}$add $enable
+    set_input_delay {*}[at_mean_arrival [get_name $clock]] -min $minimum {*}$add $enable
     set add -add_delay
   }
   set_false_path -setup -from $enable

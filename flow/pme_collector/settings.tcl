@@ -24,6 +24,8 @@ set place_density 0.68
 set layer_adjustment 0.25
 
 # scan
+# the shift constraints give scan_en a minimum delay of 100 ps outside, the top's share
+set scan_enable_min_delay 100
 set scan_chains {clk {0 1}}
 set scan_strip_axis y
 set scan_not_last {}

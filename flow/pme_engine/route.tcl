@@ -15,11 +15,9 @@ if {[llength $ready_chain]} {
   puts "ready path: hold buffers taken out: $ready_chain"
   remove_buffers {*}$ready_chain
 }
-# the window moves with the top's tree and the collector's view, so the cells are chosen from the extracted path of
-# each build: the frozen top, on the collector whose enable tree has its root delay, read +34.2 ps of setup and
-# -5.2 ps of hold with one LVT BUFx3, so it takes two; the top with the anchored-literal ECO tile, whose registers
-# run later, read -8.0 ps and +6.2 ps with an RVT BUFx2 behind a BUFx4 port buffer, so its make rule names the LVT
-# BUFx3 (READY_PORT_BUFFER, READY_BUFFERS)
+# the window moves with the top's tree and the collector's view, so the cells are chosen from the extracted path:
+# two LVT BUFx3 at the frozen top, and one behind a BUFx4 port buffer at the top with the anchored-literal ECO tile,
+# whose registers run later (its make rule sets READY_PORT_BUFFER and READY_BUFFERS)
 set ready_cells {BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 if {[info exists ::env(READY_BUFFERS)]} {
   set ready_cells $::env(READY_BUFFERS)

@@ -47,3 +47,8 @@ set tree_blocks {pme_tile pme_collector fakeram7_256x32}
 set partition_clock_buffer BUFx2_ASAP7_75t_R
 set partition_clock_tolerance 10
 set partition_clock_steps 12
+
+# route
+# the global router can leave a gcell or two one track over the adjusted capacity in the spine, with free tracks,
+# which detailed routing closes without violations
+set route_overflow_limit 5

@@ -31,6 +31,8 @@ set place_density 0.64
 set write_data_buffer BUFx6f_ASAP7_75t_R
 
 # scan
+# the shift constraints give scan_en a minimum delay of 80 ps outside, the top's share
+set scan_enable_min_delay 80
 set scan_chains {clk {0 1 2 3}}
 set scan_not_last {}
 set scan_band_height 10.0
