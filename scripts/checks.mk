@@ -127,6 +127,15 @@ check-flat-timing-case: build/pme_engine/6_final.odb
 
 .PHONY: check-flat-timing check-flat-timing-case
 
+# the engine's unit bench: the ports in and around both resets and the ring station's first slots after each
+check-engine-unit:
+	@mkdir -p $(CHECKS)
+	@$(call simulate,$(RTL) $(sort $(wildcard tb/macros/*.sv)) tb/unit/pme_engine_unit_tb.sv,pme_engine_unit_tb) \
+	  > $(CHECKS)/engine_unit.log 2>&1 || { tail -20 $(CHECKS)/engine_unit.log; exit 1; }
+	@echo "engine unit bench: PASS"
+
+.PHONY: check-engine-unit
+
 # static drop of the top with each partition's current spread along its supply straps, on the whole sign-off run's
 # layout and power; both rails side by side
 IR_SOURCE ?= signoff/pme_engine.toml

@@ -45,6 +45,7 @@ eco_function pme_engine_eco &
 
 # RTL checks need no layout
 step reset make check-reset check-reset-cases &
+step engine-unit make check-engine-unit &
 
 # a partition's layout and early checks start as soon as its own flow ends
 layout_checks() {
@@ -107,4 +108,4 @@ wait
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 24 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 25 ]
