@@ -287,13 +287,17 @@ report_tns -min -digits $digits
 # scan enable, free in the shift mode: its worst paths to the scan selects and clock gates' test enables
 set scan_enable none
 if {$mode eq "shift"} {
-  set late [lindex [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 1] 0]
-  set early [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] 0]
-  if {$late eq "" || $early eq ""} {
-    puts "flat $mode $corner FAIL: no timed path from scan_en"
-    exit 1
+  # a path's slack is read before the next search frees it
+  set scan_enable {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1] 0]
+    if {$path eq ""} {
+      puts "flat $mode $corner FAIL: no timed path from scan_en"
+      exit 1
+    }
+    lappend scan_enable [format %.1f [get_property $path slack]]
   }
-  set scan_enable [format %.1f/%.1f [get_property $late slack] [get_property $early slack]]
+  set scan_enable [join $scan_enable /]
   report_checks -from [get_ports scan_en] -path_delay min_max -digits $digits > $out/$mode-$corner-scan-enable.rpt
 }
 
