@@ -136,6 +136,37 @@ check-engine-unit:
 
 .PHONY: check-engine-unit
 
+# a hand-off constraints file read with the sign-off installation hidden, in a mount namespace of its own, on the
+# netlist and parasitics of the level's whole sign-off run; the bad case gives it the source constraints, which
+# source the installation's helpers, and the read must fail
+HANDOFF_FILE ?= build/handoff/frozen/pme_tile/pme_tile.func.ss.sdc
+HANDOFF_LEVEL ?= pme_tile
+HANDOFF_READ_MODE ?= func
+HANDOFF_CORNER ?= ss
+HANDOFF_SIGNOFF ?= build/signoff/pme_tile
+HANDOFF_BLOCKS ?= $(if $(filter pme_engine,$(HANDOFF_LEVEL)),pme_tile pme_collector)
+
+define handoff_read
+unshare --mount sh -c 'mount -t tmpfs none /opt/signoff && test ! -e /opt/signoff/sdc.tcl && exec "$$@"' handoff \
+  env LEVEL=$(HANDOFF_LEVEL) BUILD_DIR=build/$(HANDOFF_LEVEL) BLOCKS="$(HANDOFF_BLOCKS)" CORNER=$(HANDOFF_CORNER) \
+  HANDOFF_MODE=$(HANDOFF_READ_MODE) HANDOFF_RUN=$(HANDOFF_SIGNOFF) HANDOFF_READ=$(1) $(TIMER) scripts/handoff_sdc.tcl
+endef
+
+check-handoff-read:
+	@mkdir -p $(CHECKS)
+	$(call handoff_read,$(HANDOFF_FILE)) 2>&1 | tee $(CHECKS)/handoff_read.log
+	@grep -q '^handoff read .* setup ' $(CHECKS)/handoff_read.log && ! grep -q '^handoff read .*FAIL' $(CHECKS)/handoff_read.log
+
+check-handoff-read-case:
+	@mkdir -p $(CHECKS)
+	@if $(call handoff_read,constraints/$(HANDOFF_LEVEL).$(HANDOFF_READ_MODE).sdc) > $(CHECKS)/handoff_read_case.log 2>&1; then \
+	  echo "handoff read: the source constraints read without the installation"; exit 1; fi
+	@grep '^handoff read' $(CHECKS)/handoff_read_case.log
+	@grep -q '^handoff read .*FAIL' $(CHECKS)/handoff_read_case.log
+	@echo "handoff read case: failed as expected"
+
+.PHONY: check-handoff-read check-handoff-read-case
+
 # static drop of the top with each partition's current spread along its supply straps, on the whole sign-off run's
 # layout and power; both rails side by side
 IR_SOURCE ?= signoff/pme_engine.toml
