@@ -74,6 +74,14 @@ input_ns = [0.15, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# the top's buffers at the root of its enable tree come before this pin
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.08, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
