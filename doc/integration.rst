@@ -8,23 +8,22 @@ Hand-off views
 
 Each level is built into ``build/LEVEL/``. ``make pme_engine-final`` builds both partitions to their final databases and views first, because the top's floorplan reads them.
 
-======================  ====================================================  ===============================================
-view                    file                                                  state
-======================  ====================================================  ===============================================
-GDS                     ``build/pme_engine/6_final.gds``                      written by ``make pme_engine-final``
-DEF                     ``build/pme_engine/6_final.def``                      written by ``make pme_engine-final``
-netlist                 ``build/LEVEL/6_final.v`` for each level              written by ``make LEVEL-final``
-SPEF                    ``build/LEVEL/6_final.spef`` for each level           written by ``make LEVEL-final``, one corner
-SPEF, SS, TT, FF        ``build/signoff/LEVEL/parasitics/CORNER.spef``        written by the level's whole sign-off run
-SDC, functional mode    ``build/pme_engine/6_final.sdc``                      written by ``make pme_engine-final``
-SDC, shift mode         ``constraints/pme_engine.shift.sdc``                  source file only
-LEF                     ``build/pme_engine/views/pme_engine.lef``             written by ``make pme_engine-views``
-Liberty, SS, TT, FF     ``build/pme_engine/views/pme_engine_CORNER.lib``      written by ``make pme_engine-views``
-======================  ====================================================  ===============================================
+=======================  =====================================================  ===========================================
+view                     file                                                   state
+=======================  =====================================================  ===========================================
+GDS                      ``build/pme_engine/6_final.gds``                       written by ``make pme_engine-final``
+DEF                      ``build/pme_engine/6_final.def``                       written by ``make pme_engine-final``
+netlist                  ``build/LEVEL/6_final.v`` for each level               written by ``make LEVEL-final``
+SPEF                     ``build/LEVEL/6_final.spef`` for each level            written by ``make LEVEL-final``, one corner
+SPEF, SS, TT, FF         ``build/signoff/LEVEL/parasitics/CORNER.spef``         written by the level's whole sign-off run
+SDC, by mode and corner  ``build/handoff/VARIANT/LEVEL/LEVEL.MODE.CORNER.sdc``  written by ``make handoff``
+LEF                      ``build/pme_engine/views/pme_engine.lef``              written by ``make pme_engine-views``
+Liberty, SS, TT, FF      ``build/pme_engine/views/pme_engine_CORNER.lib``       written by ``make pme_engine-views``
+=======================  =====================================================  ===========================================
 
 The GDS contains the partitions' own final GDS and the kit's standard cells. The kit ships the three SRAM macros without layout. Their 76 instances are therefore empty cells in the GDS and must be filled at the chip merge. The top's netlist instantiates ``pme_tile`` and ``pme_collector`` by name, and a flat netlist takes the partitions' own netlists with it. Each level's SPEF is extracted once with the kit's rules and serves both the SS and the FF corner. For flat timing each partition's SPEF is read with its instance path. The netlists rename the internal net that drives each ``scan_out`` port (``net_scan_out_18_`` for chain 18), while the SPEF keeps the original name. The SPEF must then be read against the DEF or with that name mapped.
 
-The functional SDC is written after extraction, with each port delay tied to a reference register. The shift constraints have no such written copy. They source the sign-off installation's SDC procedures to find their reference registers and can be read only where that is installed. ``make pme_engine-views`` writes the LEF and the Liberty views from the final database, one corner a session, with the ports' driving cell left out. ``make handoff`` copies every level's views, netlist, parasitics by corner and constraints by mode, frozen and ECO, into ``build/handoff/`` with a manifest of sums, commit and sign-off runs.
+The constraints in ``constraints/`` source the sign-off installation's SDC procedures, which find each budget's reference register on the layout, and are read only where that is installed. ``make handoff`` therefore writes the constraints of every level, mode and corner, frozen and ECO, in a session of the netlist and parasitics of the level's whole sign-off run, with the reference register of each port budget named. The reference register is chosen at each corner and differs between corners, hence one file a corner. Each file must name the same reference registers and budgets as the sign-off run's own constraints of that mode and corner, and is read back alone. ``make check-handoff-read`` reads one with the sign-off installation hidden. ``make pme_engine-views`` writes the LEF and the Liberty views from the final database, one corner a session, with the ports' driving cell left out. ``make handoff`` copies every level's views, netlist and parasitics by corner with these constraints, frozen and ECO, into ``build/handoff/`` with a manifest of sums, commit and sign-off runs.
 
 Outline and pins
 ----------------
@@ -59,7 +58,7 @@ clock          functional  shift    domain
 ``ring_clk``   5 ns        10 ns    ring
 =============  ==========  =======  ======
 
-The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both. In shift mode both clocks come from the tester with ``scan_en`` at 1, and ``scan_en`` must be held at 0 in functional operation.
+The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both. In shift mode both clocks come from the tester with ``scan_en`` at 1, and ``scan_en`` must be held at 0 in functional operation. It has no functional budget. Its shift budget counts from both clocks, since it also selects the ``ring_clk`` flops of chain 20.
 
 The chip's tree must treat the ``clk`` pin as a sink with the engine's insertion delay below, because the port budgets count from the mean arrival at the engine's registers. The figures are clock arrivals at register clock pins with sign-off's extraction and propagated clocks, from ``make check-clock-tree`` (frozen) and ``make check-clock-tree CLOCK_VARIANT=eco`` on the whole sign-off runs of ``make signoff`` on a clean checkout of commit a89f1f2 (in ps, func mode, mean with minimum and maximum; skew is maximum less minimum).
 
@@ -112,9 +111,9 @@ ports                                                         direction  clock  
 ``m_axis_tdata``, ``tuser``, ``tlast``, ``tvalid``            out        ``clk``       450 ps
 ``ring_in_valid``, ``ring_in_data``                           in         ``ring_clk``  2.25 ns of 5 ns
 ``ring_out_valid``, ``ring_out_data``                         out        ``ring_clk``  2.25 ns of 5 ns
-``scan_en``, ``scan_in`` and ``scan_out`` 0 to 19             in, out    ``clk``       450 ps
+``scan_in`` and ``scan_out`` 0 to 19                          in, out    ``clk``       450 ps
 ``scan_in[20]``, ``scan_out[20]``                             in, out    ``ring_clk``  450 ps
-every port in shift mode                                      in, out    own clock     4.0 ns of 10 ns
+every port in shift mode, ``scan_en`` among them              in, out    own clock     4.0 ns of 10 ns
 ============================================================  =========  ============  =====================
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R``, and outputs drive 5 fF, or 10 fF on ``m_axis_``. A chip that times the engine from its ``clk`` pin instead uses the budgets derived in Kimberlite-PME specification, section Clock latency and port budgets.
@@ -135,6 +134,8 @@ ports                                                                      direc
 ``cfg_rdata``, ``cfg_busy`` (tile), ``idle`` (collector)                   out        450 ps    450 ps
 ``m_axis_`` data and ``m_axis_tready``                                     out, in    --        500 ps
 ``scan_in``, ``scan_out``                                                  in, out    450 ps    450 ps
+every port in shift mode                                                   in, out    4.5 ns    4.5 ns
+``scan_en``, shift mode, earliest change                                   in         80 ps     100 ps
 =========================================================================  =========  ========  ========
 
 The ECO tile keeps the frozen tile's budgets; its constraints add only the anchor flags' three-cycle exception inside the tile.
