@@ -40,6 +40,8 @@ release: flat, worse of frozen and ECO     a89f1f2   final         +8.2      0  
 top, partition pins in pieces (sign-off)   cb5c511   final         --        --         --         --        --     --           pme_engine-09-supply-pieces
 release 1.1: top, release bars (sign-off)  cb5c511   final         +6.4      0          +7.85      --        0      2,291 um2    release-1.1
 release 1.1: ECO top (sign-off)            cb5c511   final         +6.3      0          +2.7       --        0      2,234 um2    release-1.1
+top, ring station and scan_en (sign-off)   db7b721   final         +5.4      0          +6.9       1         0      2,225 um2    pme_engine-10-ring-frame-scan-enable
+ECO top, rebuilt (sign-off slack)          db7b721   final         -131.9    -1,105     -2.6       --        --     --           pme_engine-10-ring-frame-scan-enable
 =========================================  ========  ============  ========  =========  =========  ========  =====  ===========  ==================================
 
 The rows marked sign-off give sign-off's own figures from its extraction; the whole runs' figures stand in ``runs/signoff.csv``. The flat row is the project's flat timing on the three whole runs' netlists and extraction, in OpenSTA.
