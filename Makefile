@@ -95,7 +95,7 @@ build/$(1)/stamps/cts.md5: build/$(1)/4_place.odb flow/common.tcl flow/cts.tcl f
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts.md5
 	$$(call run_stage,$(1),$$(PNR) flow/cts.tcl,4_cts)
 
-build/$(1)/stamps/route.md5: build/$(1)/4_cts.odb flow/common.tcl flow/route.tcl flow/flop_vt.tcl flow/port_buffers.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/route.tcl) constraints/$(1).func.sdc $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b)_ss.lib build/$(b)/views/$(b)_ff.lib) FORCE
+build/$(1)/stamps/route.md5: build/$(1)/4_cts.odb flow/common.tcl flow/route.tcl flow/flop_vt.tcl flow/port_buffers.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/route_early.tcl flow/$(1)/route.tcl) constraints/$(1).func.sdc $(foreach b,$(BLOCKS_$(1)),build/$(b)/views/$(b)_ss.lib build/$(b)/views/$(b)_ff.lib) FORCE
 	$$(stamp)
 build/$(1)/5_route.odb: build/$(1)/stamps/route.md5
 	$$(call run_stage,$(1),$$(PNR) flow/route.tcl,5_route)

@@ -80,8 +80,8 @@ ECO_TOP := build/pme_engine_eco
 ECO_TOP_ENV := BLOCKS="pme_tile pme_collector" BLOCK_DIRS="pme_tile=$(ECO_TILE)"
 ECO_TOP_BLOCKS := $(ECO_TILE)/views/pme_tile.lef $(ECO_TILE)/views/pme_tile_ss.lib build/pme_collector/views/pme_collector.lef \
   build/pme_collector/views/pme_collector_ss.lib
-# the event ready path's two cells, for this top's tree (flow/pme_engine/route.tcl)
-ECO_TOP_READY := READY_PORT_BUFFER=BUFx4_ASAP7_75t_R READY_BUFFERS=BUFx3_ASAP7_75t_L
+# the event ready path's two cells, for this top's tree (flow/pme_engine/route_early.tcl)
+ECO_TOP_READY := READY_PORT_BUFFER=BUFx24_ASAP7_75t_R READY_BUFFERS=BUFx2_ASAP7_75t_L
 # the placement, tree and route stages time the partitions by their views, so those views are inputs of theirs too
 ECO_TOP_TIMING_VIEWS := $(ECO_TILE)/views/pme_tile_ss.lib $(ECO_TILE)/views/pme_tile_ff.lib \
   build/pme_collector/views/pme_collector_ss.lib build/pme_collector/views/pme_collector_ff.lib
@@ -111,7 +111,7 @@ $(ECO_TOP)/stamps/cts.md5: $(ECO_TOP)/4_place.odb flow/common.tcl flow/cts.tcl f
 $(ECO_TOP)/4_cts.odb: $(ECO_TOP)/stamps/cts.md5
 	$(call eco_stage,$(ECO_TOP),pme_engine,$(PNR) flow/cts.tcl,$(ECO_TOP_ENV),4_cts)
 
-$(ECO_TOP)/stamps/route.md5: $(ECO_TOP)/4_cts.odb flow/common.tcl flow/route.tcl flow/flop_vt.tcl flow/port_buffers.tcl flow/pme_engine/settings.tcl flow/pme_engine/route.tcl constraints/pme_engine.func.sdc $(ECO_TOP_TIMING_VIEWS) eco/eco.mk FORCE
+$(ECO_TOP)/stamps/route.md5: $(ECO_TOP)/4_cts.odb flow/common.tcl flow/route.tcl flow/flop_vt.tcl flow/port_buffers.tcl flow/pme_engine/settings.tcl flow/pme_engine/route_early.tcl flow/pme_engine/route.tcl constraints/pme_engine.func.sdc $(ECO_TOP_TIMING_VIEWS) eco/eco.mk FORCE
 	$(stamp)
 $(ECO_TOP)/5_route.odb: $(ECO_TOP)/stamps/route.md5
 	$(call eco_stage,$(ECO_TOP),pme_engine,$(PNR) flow/route.tcl,$(ECO_TOP_ENV) $(ECO_TOP_READY),5_route)

@@ -44,6 +44,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+# a level's own arrangements that the repairs must leave alone
+if {[file exists flow/$level/route_early.tcl]} {
+  source flow/$level/route_early.tcl
+}
 repair_design_scan_free
 repair_timing -setup -repair_tns 100
 source flow/flop_vt.tcl
