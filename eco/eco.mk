@@ -148,3 +148,14 @@ doc/images/pme_tile_eco.png: $(ECO_TILE)/6_final.odb
 	  'save_image -resolution 0.35 doc/images/pme_tile_eco.png' '} false' > $(ECO_TILE)/logs/doc_image.tcl
 	@LEVEL=pme_tile BUILD_DIR=$(ECO_TILE) BLOCKS= $(VIEWER) $(ECO_TILE)/logs/doc_image.tcl > $(ECO_TILE)/logs/doc_image.log 2>&1
 	@test -s $@
+
+# picture of the top with the ECO tile, drawn as the frozen top's
+doc/images/pme_engine_eco.png: $(ECO_TOP)/6_final.odb
+	@mkdir -p doc/images
+	@printf '%s\n' 'set skip_platform_read 1' 'source flow/common.tcl' 'read_lef $$tech_lef' \
+	  'foreach lef [concat $$cell_lefs $$memory_lefs $$block_lefs] { read_lef $$lef }' \
+	  'read_def $(ECO_TOP)/6_final.def' $(call doc_view,pme_engine_eco,$(DOC_RESOLUTION_pme_engine)) > $(ECO_TOP)/logs/doc_image.tcl
+	@LEVEL=pme_engine BUILD_DIR=$(ECO_TOP) $(ECO_TOP_ENV) $(VIEWER) $(ECO_TOP)/logs/doc_image.tcl > $(ECO_TOP)/logs/doc_image.log 2>&1
+	@test -s $@
+
+doc-images: doc/images/pme_tile_eco.png doc/images/pme_engine_eco.png
