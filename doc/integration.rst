@@ -60,15 +60,15 @@ clock          functional  shift    domain
 
 The two clocks are asynchronous. Setup uncertainty is 27 ps and hold uncertainty 8 ps on both. In shift mode both clocks come from the tester with ``scan_en`` at 1, and ``scan_en`` must be held at 0 in functional operation. It has no functional budget. Its shift budget counts from both clocks, since it also selects the ``ring_clk`` flops of chain 20.
 
-The chip's tree must treat the ``clk`` pin as a sink with the engine's insertion delay below, because the port budgets count from the mean arrival at the engine's registers. The figures are clock arrivals at register clock pins with sign-off's extraction and propagated clocks, from ``make check-clock-tree`` (frozen) and ``make check-clock-tree CLOCK_VARIANT=eco`` on the whole sign-off runs of ``make signoff`` on a clean checkout of commit a89f1f2 (in ps, func mode, mean with minimum and maximum; skew is maximum less minimum).
+The chip's tree must treat the ``clk`` pin as a sink with the engine's insertion delay below, because the port budgets count from the mean arrival at the engine's registers. The figures are clock arrivals at register clock pins with sign-off's extraction and propagated clocks, from ``make check-clock-tree`` (frozen) and ``make check-clock-tree CLOCK_VARIANT=eco`` on the whole sign-off runs of ``make signoff`` on commit 1ec6f51 (in ps, func mode, mean with minimum and maximum; skew is maximum less minimum).
 
 ==========================  ===================  ===================  ===================
 frozen, ``clk`` at          SS                   TT                   FF
 ==========================  ===================  ===================  ===================
-top's registers             652 (626 to 665)     471 (450 to 479)     366 (348 to 372)
-partitions' registers       688 (671 to 710)     493 (482 to 512)     382 (371 to 404)
-partitions' clock pins      375 to 391           276 to 283           216 to 221
-skew, top's registers       39.1                 28.6                 24.5
+top's registers             652 (632 to 665)     469 (453 to 477)     364 (348 to 371)
+partitions' registers       695 (679 to 715)     496 (483 to 517)     383 (371 to 405)
+partitions' clock pins      388 to 396           279 to 283           216 to 219
+skew, top's registers       33.2                 24.6                 23.2
 skew, tile alone            27.4                 22.0                 19.1
 skew, collector alone       31.3                 30.0                 32.1
 ==========================  ===================  ===================  ===================
@@ -76,15 +76,15 @@ skew, collector alone       31.3                 30.0                 32.1
 ==========================  ===================  ===================  ===================
 ECO, ``clk`` at             SS                   TT                   FF
 ==========================  ===================  ===================  ===================
-top's registers             662 (647 to 677)     476 (465 to 483)     369 (361 to 377)
-partitions' registers       709 (695 to 776)     507 (493 to 554)     392 (379 to 429)
-partitions' clock pins      400 to 401           287 to 291           222 to 228
-skew, top's registers       30.2                 17.7                 16.5
+top's registers             726 (706 to 739)     517 (502 to 527)     398 (386 to 407)
+partitions' registers       779 (762 to 848)     552 (539 to 602)     423 (410 to 463)
+partitions' clock pins      466 to 473           333 to 336           256 to 258
+skew, top's registers       33.3                 25.2                 21.6
 skew, tile alone            80.1                 59.5                 48.0
 skew, collector alone       31.3                 30.0                 32.1
 ==========================  ===================  ===================  ===================
 
-``ring_clk`` reaches the ring station's registers at 252 to 257 ps at SS (248 to 258 ps with the ECO). At SS the partitions' registers run 30 to 42 ps after the top's own in the frozen engine and 44 to 49 ps in the ECO's, and the ECO tile's 64 anchor flag registers stand on clock leaf buffers of their own, up to 53 ps after the latest of the tile's other registers at SS; the project's clock tree check reports both against its 45 ps targets as open (pending list, ``clock_tree_flat_balance`` and ``clock_tree_eco_balance``). The chip balances the ECO engine to its own insertion delay, 10 ps later than the frozen engine's at SS. Chips that time the engine from its ``clk`` pin instead find the event outputs 610 ps past their budget at SS (586 ps with the ECO; the project's flat timing), because the collector's registers are clocked 671 to 703 ps after the pin at SS.
+``ring_clk`` reaches the ring station's registers at 267 to 274 ps at SS (255 to 264 ps with the ECO). At SS the partitions' registers run 39 to 47 ps after the top's own in the frozen engine and 47 to 57 ps in the ECO's, and the ECO tile's 64 anchor flag registers stand on clock leaf buffers of their own, up to 53 ps after the latest of the tile's other registers at SS; the project's clock tree check reports both against its 45 ps targets as open (pending list, ``clock_tree_flat_balance`` and ``clock_tree_eco_balance``). The ECO engine's insertion delay at SS, 726 ps, is 74 ps later than the frozen engine's and over the specification's 700 ps (``clock_tree_eco_insertion``); the chip balances each variant to its own. Chips that time the engine from its ``clk`` pin instead find the event outputs 617 ps past their budget at SS (638 ps with the ECO; the project's flat timing), because the collector's registers are clocked 684 to 715 ps after the pin at SS.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and each enters its own synchroniser inside the engine. The constraints bound each pin to its synchroniser at 0.9 ns with no hold check, and the chip has only to deliver a clean edge. Minimum widths, the cycle from which the ports stop accepting transfers, and what a reset of one domain alone does are given in Kimberlite-PME interface, section Resets. ``rst_n`` can be driven for each engine separately, and the engine's ring station keeps passing other engines' frames while its core is in reset. ``ring_rst_n`` cannot, as the next section explains.
 
@@ -204,6 +204,6 @@ Sign-off status
 
 Every level, frozen and ECO, gives SIGNOFF PASS with the release bars (record release-1.1). ``signoff/pending`` lists each of the project's own checks that still fails, with its figure and cause. These items concern integration:
 
-* The event outputs and ``s_axis_tready`` meet their budgets from the reference clock arrival. A chip that times the engine from its pin must allow the engine's insertion delay (section Clocks and resets) on the event outputs, which flat timing puts 610 ps past their budget from the pin at SS (586 ps with the ECO).
+* The event outputs and ``s_axis_tready`` meet their budgets from the reference clock arrival. A chip that times the engine from its pin must allow the engine's insertion delay (section Clocks and resets) on the event outputs, which flat timing puts 617 ps past their budget from the pin at SS (638 ps with the ECO).
 * Flat timing across the levels passes in both modes at SS and FF, at +8.3 ps of setup at SS and +7.4 ps of hold at FF, and with the ECO at +8.2 ps and +2.1 ps (``make signoff`` on a clean checkout of commit cb5c511, record release-1.1, the same figures as release 1.0).
 * The clock tree offsets between the levels and the ECO tile's register skew stand over the specification's 45 ps (pending list); setup and hold pass with them at every level and flat.

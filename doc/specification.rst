@@ -368,7 +368,7 @@ Inside a tile the sixteen table macros stand in two rows of eight, in pairs whos
 
 The ``clk`` pin is on the north edge at mid-die, in the channel between the two north tiles. A trunk runs down that channel to the spine and branches east and west along it to the partitions' clock pins. The top's own registers are balanced to the partitions' insertion delay from their timing views, and the SRAM clock pins are hung on the register tree after the tree is built.
 
-The port registers at both edges are balanced with the other registers, within 5 ps of the mean clock arrival at SS on the clock tree stage's estimated wires (runs/pme_engine-02) and within 25 ps with sign-off's extraction, because the sign-off timing counts the port budgets from that mean arrival and wants the registers on port paths near it. The early taps worked out below are therefore not built. Timed from the mean arrival, the event outputs and ``s_axis_tready`` meet their budgets at the top. Timed from the ``clk`` pin, as an integrator timing against the pin would, they do not, because the top's tree reaches its registers 619 to 658 ps after the pin at SS. The chip's clock tree takes the engine's ``clk`` pin as a sink with the engine's insertion delay (Kimberlite-PME integration notes), so the budgets counted from the mean arrival are the ones that hold at the chip.
+The port registers at both edges are balanced with the other registers, within 5 ps of the mean clock arrival at SS on the clock tree stage's estimated wires (runs/pme_engine-02) and within 25 ps with sign-off's extraction, because the sign-off timing counts the port budgets from that mean arrival and wants the registers on port paths near it. The early taps worked out below are therefore not built. Timed from the mean arrival, the event outputs and ``s_axis_tready`` meet their budgets at the top. Timed from the ``clk`` pin, as an integrator timing against the pin would, they do not, because the top's tree reaches its registers 632 to 665 ps after the pin at SS (706 to 739 ps with the ECO). The chip's clock tree takes the engine's ``clk`` pin as a sink with the engine's insertion delay (Kimberlite-PME integration notes), so the budgets counted from the mean arrival are the ones that hold at the chip.
 
 RTL freeze and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
