@@ -14,6 +14,10 @@ VIEWER := env QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -thre
 # flat timing runs in OpenSTA, whose delays match the sign-off timing's
 TIMER := sta -no_init -no_splash -threads $(THREADS) -exit
 
+# the hand-off writes its constraints in OpenROAD's timer on the sign-off run's database, which names cells as the
+# sign-off timing does
+DB_TIMER := openroad -exit -no_init -no_splash -threads $(THREADS)
+
 SIGNOFF := signoff
 
 # equivalence of a changed RTL copy at the ports runs in Yosys and ABC, because eqcheck gave no answer on it
