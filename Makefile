@@ -206,6 +206,6 @@ signoff: $(signoff_builds)
 
 # hand-off set of the engine and its partitions, frozen and ECO, with a manifest of sources, sums and sign-off runs
 handoff: pme_tile-views pme_collector-views pme_engine-final pme_engine-views pme_tile_eco-views pme_engine_eco-final pme_engine_eco-views
-	HANDOFF_TIMER="$(TIMER)" python3 scripts/handoff.py build/handoff
+	HANDOFF_TIMER="$(TIMER)" HANDOFF_WRITER="$(DB_TIMER)" python3 scripts/handoff.py build/handoff
 
 .PHONY: handoff

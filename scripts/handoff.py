@@ -1,16 +1,16 @@
 """Hand-off set of the engine and its partitions, frozen and ECO, with a manifest.
 
 The layout files come from each level's build folder and the parasitics of each corner from the level's whole sign-off
-run. The constraints are written for each mode and corner by scripts/handoff_sdc.tcl in a session of that run's netlist
-and parasitics, and each port budget then takes the reference pin of the sign-off run's own constraints of that mode
+run. The constraints are written for each mode and corner by scripts/handoff_sdc.tcl in a session of that run's database
+and parasitics (a source that names an object the session does not find fails), and each port budget then takes the reference pin of the sign-off run's own constraints of that mode
 and corner (timing/MODE/CORNER/effective.sdc), so that each file reads on its own. Every budget must equal the run's,
 and each file is read back in a session that loads nothing else of the project and must give the run's worst setup
-and hold slack of that mode and corner. Every file is copied into
+and hold slack of that mode and corner, in a session of the run's netlist. Every file is copied into
 build/handoff/VARIANT/LEVEL/, and build/handoff/manifest.csv names its source, SHA-256 sum, the commit and the sign-off
 run of the level, and whether that run, or for a partition's file the top's run of the same variant, read the same
 file (for the constraints, whether their reference pins match that run's). A missing file fails the target.
 
-usage: HANDOFF_TIMER="TIMER COMMAND" handoff.py OUT
+usage: HANDOFF_TIMER="TIMER COMMAND" HANDOFF_WRITER="COMMAND THAT READS A DATABASE" handoff.py OUT
 """
 
 import concurrent.futures
@@ -53,6 +53,10 @@ def digest(path):
     return hasher.hexdigest()
 
 
+# what a timer prints when a source names no object that the design holds
+UNMATCHED = re.compile(r"not found|no valid objects")
+
+
 def run_session(command, env, log):
     with open(log, "w") as handle:
         status = subprocess.run(command, env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -93,10 +97,14 @@ def constraints_job(job):
                BLOCKS="pme_tile pme_collector" if level == "pme_engine" else "", BLOCK_DIRS=BLOCK_DIRS[variant])
     env.pop("HANDOFF_READ", None)
     timer = shlex.split(os.environ["HANDOFF_TIMER"]) + ["scripts/handoff_sdc.tcl"]
+    writer = shlex.split(os.environ["HANDOFF_WRITER"]) + ["scripts/handoff_sdc.tcl"]
     log = out[:-4] + ".write.log"
-    status, lines = run_session(timer, dict(env, HANDOFF_SDC=" ".join(sources), HANDOFF_OUT=out), log)
+    status, lines = run_session(writer, dict(env, HANDOFF_SDC=" ".join(sources), HANDOFF_OUT=out), log)
     if status or not any(" port budgets written to " in line for line in lines):
         return f"{out}: FAIL, not written (see {log})", None
+    unmatched = [line for line in lines if UNMATCHED.search(line)]
+    if unmatched:
+        return f"{out}: FAIL, a source names what the design does not hold: {unmatched[0].strip()}", None
     effective = f"{run}/timing/{mode}/{corner.upper()}/effective.sdc"
     if not os.path.exists(effective):
         return f"{out}: FAIL, {effective} is missing", None

@@ -3,7 +3,7 @@
 #   LEVEL, CORNER (ss tt ff), HANDOFF_MODE (func shift), HANDOFF_RUN (build/signoff/NAME), HANDOFF_SDC (files, in order),
 #   HANDOFF_OUT (the file to write), BLOCKS and BLOCK_DIRS for the top
 #   HANDOFF_READ=FILE reads FILE instead, in a session that loads no constraints of the project, and reports it
-# The written file is the constraints as a session of the sign-off run's netlist and parasitics reads them, with the
+# The written file is the constraints as a session of the sign-off run's database and parasitics reads them, with the
 # reference pin of every port budget named (the hand-off then takes the sign-off run's own pins), so that it reads
 # without the helpers that chose them. A read file that sources anything, a budget without its reference pin, or a
 # missing input fails.
@@ -12,18 +12,27 @@ set mode $::env(HANDOFF_MODE)
 set run $::env(HANDOFF_RUN)
 source flow/common.tcl
 
-foreach file [list $run/layout/final.v $run/parasitics/$corner_tag.spef] {
+# reading back takes the run's netlist, as an integrator would; writing takes the run's database, as sign-off does, since
+# a netlist keeps the escapes in names such as g_mask_half\[0\] and a -regexp pattern of the sources then matches
+# nothing (the ECO tile's multicycle paths)
+set reading [info exists ::env(HANDOFF_READ)]
+set design [expr {$reading ? "$run/layout/final.v" : "$run/layout/final.odb"}]
+foreach file [list $design $run/parasitics/$corner_tag.spef] {
   if {![file exists $file]} {
     puts "handoff sdc $level $mode $corner: FAIL, $file is missing"
     exit 1
   }
 }
-read_verilog $run/layout/final.v
-link_design $level
+if {$reading} {
+  read_verilog $design
+  link_design $level
+} else {
+  read_db $design
+}
 read_spef $run/parasitics/$corner_tag.spef
 
 # reading back
-if {[info exists ::env(HANDOFF_READ)]} {
+if {$reading} {
   set file $::env(HANDOFF_READ)
   set channel [open $file]
   set text [read $channel]
