@@ -23,7 +23,7 @@ Liberty, SS, TT, FF      ``build/pme_engine/views/pme_engine_CORNER.lib``       
 
 The GDS contains the partitions' own final GDS and the kit's standard cells. The kit ships the three SRAM macros without layout. Their 76 instances are therefore empty cells in the GDS and must be filled at the chip merge. The top's netlist instantiates ``pme_tile`` and ``pme_collector`` by name, and a flat netlist takes the partitions' own netlists with it. Each level's SPEF is extracted once with the kit's rules and serves both the SS and the FF corner. For flat timing each partition's SPEF is read with its instance path. The netlists rename the internal net that drives each ``scan_out`` port (``net_scan_out_18_`` for chain 18), while the SPEF keeps the original name. The SPEF must then be read against the DEF or with that name mapped.
 
-The constraints in ``constraints/`` source the sign-off installation's SDC procedures, which find each budget's reference register on the layout, and are read only where that is installed. ``make handoff`` therefore writes the constraints of every level, mode and corner, frozen and ECO, in a session of the netlist and parasitics of the level's whole sign-off run, with the reference register of each port budget named. The reference register is chosen at each corner and differs between corners, hence one file a corner. Each file must name the same reference registers and budgets as the sign-off run's own constraints of that mode and corner, and is read back alone. ``make check-handoff-read`` reads one with the sign-off installation hidden. ``make pme_engine-views`` writes the LEF and the Liberty views from the final database, one corner a session, with the ports' driving cell left out. ``make handoff`` copies every level's views, netlist and parasitics by corner with these constraints, frozen and ECO, into ``build/handoff/`` with a manifest of sums, commit and sign-off runs.
+The constraints in ``constraints/`` source the sign-off installation's SDC procedures, which find each budget's reference register on the layout, and are read only where that is installed. ``make handoff`` therefore writes the constraints of every level, mode and corner, frozen and ECO, in a session of the database and parasitics of the level's whole sign-off run, which names cells as the sign-off timing does, with the reference register of each port budget named; a source that names no cell of the design fails it. The reference register is chosen at each corner and differs between corners, hence one file a corner. Each file must name the same reference registers and budgets as the sign-off run's own constraints of that mode and corner, and is read back alone on the run's netlist. ``make check-handoff-read`` reads one with the sign-off installation hidden. ``make pme_engine-views`` writes the LEF and the Liberty views from the final database, one corner a session, with the ports' driving cell left out. ``make handoff`` copies every level's views, netlist and parasitics by corner with these constraints, frozen and ECO, into ``build/handoff/`` with a manifest of sums, commit and sign-off runs.
 
 Outline and pins
 ----------------

@@ -42,6 +42,10 @@ release 1.1: top, release bars (sign-off)  cb5c511   final         +6.4      0  
 release 1.1: ECO top (sign-off)            cb5c511   final         +6.3      0          +2.7       --        0      2,234 um2    release-1.1
 top, ring station and scan_en (sign-off)   db7b721   final         +5.4      0          +6.9       1         0      2,225 um2    pme_engine-10-ring-frame-scan-enable
 ECO top, rebuilt (sign-off slack)          db7b721   final         -131.9    -1,105     -2.6       --        --     --           pme_engine-10-ring-frame-scan-enable
+ECO top, ready path held out of repair     1ec6f51   final         +19.8     0          +2.5       --        --     --           pme_engine-11-eco-top-ready-path
+make signoff: top (sign-off)               1ec6f51   final         +7.3      0          +7.3       --        0      2,226 um2    pme_engine-11-eco-top-ready-path
+make signoff: ECO top (sign-off)           1ec6f51   final         +9.1      0          +1.5       --        0      2,218 um2    pme_engine-11-eco-top-ready-path
+make signoff: flat, worse of both          1ec6f51   final         +8.5      0          +2.3       --        --     --           pme_engine-11-eco-top-ready-path
 =========================================  ========  ============  ========  =========  =========  ========  =====  ===========  ==================================
 
 The rows marked sign-off give sign-off's own figures from its extraction; the whole runs' figures stand in ``runs/signoff.csv``. The flat row is the project's flat timing on the three whole runs' netlists and extraction, in OpenSTA.
